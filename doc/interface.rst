@@ -1,0 +1,597 @@
+=======================
+Pasodoble-FEQ interface
+=======================
+
+The top is ``pasodoble_feq #(parameter int STREAMS = 4)``, with ``STREAMS``
+from 3 to 5. Core-domain ports are sampled and driven on the rising edge of
+``core_clk``. On the valid/ready ports a word is transferred at a rising
+edge at which ``valid`` and ``ready`` are both high. Once ``valid`` is high,
+the word and ``last`` hold until the transfer. All outputs come from flops,
+and drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 5 fF. All signal
+pins are on M4 and M6.
+
+
+Ports
+=====
+
+East edge
+---------
+
+The three groups run north to south in the order of the table, which is the
+neighbours' pin order. Within a group the order is ``valid``, ``last``,
+``ready``, then data from bit 63 down to bit 0. The internal budget is the
+core period less the external delay and 40 ps of setup uncertainty.
+
+================  =====  =====  ==========  ===========  ===========
+port              dir    width  clock       delay (ns)   inside (ns)
+================  =====  =====  ==========  ===========  ===========
+``wt_valid``      in     1      core_clk    0.560        0.640
+``wt_last``       in     1      core_clk    0.560        0.640
+``wt_ready``      out    1      core_clk    0.560        0.640
+``wt_data``       in     64     core_clk    0.560        0.640
+``rs_valid``      out    1      core_clk    0.620        0.580
+``rs_last``       out    1      core_clk    0.620        0.580
+``rs_ready``      in     1      core_clk    0.620        0.580
+``rs_data``       out    64     core_clk    0.620        0.580
+``eq_valid``      out    1      core_clk    0.500        0.700
+``eq_last``       out    1      core_clk    0.500        0.700
+``eq_ready``      in     1      core_clk    0.500        0.700
+``eq_data``       out    64     core_clk    0.500        0.700
+================  =====  =====  ==========  ===========  ===========
+
+``wt_data``, ``wt_valid`` and ``wt_last`` go straight into flops. ``rs_ready``
+and ``eq_ready`` drive the enables of their output registers directly, so
+their internal budget covers the fan-out to 66 flops and the skid control.
+
+North edge
+----------
+
+==================  =====  =====  ==========  =========================================
+port                dir    width  clock       budget
+==================  =====  =====  ==========  =========================================
+``core_clk``        in     1                  1.240 ns, 10.0 ns in ``shift``
+``core_rst_n``      in     1                  4.0 ns maximum delay to the synchronizer
+``ring_clk``        in     1                  10.0 ns
+``ring_rst_n``      in     1                  4.0 ns maximum delay to the synchronizer
+``ring_in_data``    in     8      ring_clk    4.0 ns input delay
+``ring_in_frame``   in     1      ring_clk    4.0 ns input delay
+``ring_out_data``   out    8      ring_clk    4.0 ns output delay
+``ring_out_frame``  out    1      ring_clk    4.0 ns output delay
+``scan_in``         in     8      scan_clk    4.0 ns input delay in ``shift``
+``scan_en``         in     1      scan_clk    4.0 ns input delay in ``shift``, 0 in ``func``
+``scan_mode``       in     1                  1 in ``shift``, 0 in ``func``
+``scan_out``        out    8      scan_clk    4.0 ns output delay in ``shift``
+==================  =====  =====  ==========  =========================================
+
+West edge
+---------
+
+================  =====  =====  ==================================================
+port              dir    width  use
+================  =====  =====  ==================================================
+``rf_rx_p``       in     2      lanes to ``u_phy/rx_p``, no timing constraint
+``rf_rx_n``       in     2      lanes to ``u_phy/rx_n``, no timing constraint
+================  =====  =====  ==================================================
+
+The lane pins sit on the west edge within the PHY's span (y 72.5 to 127.5 um).
+
+
+East transfers
+==============
+
+Symbols
+-------
+
+Each symbol produces one transfer sequence on ``rs_*`` and one on ``eq_*``.
+Each opens with the symbol header, which is the same on both ports, and
+continues with data words. The n-th data word of a port carries that port's
+subcarriers 2n and 2n + 1 of the symbol, counted in order of u. The last word
+of the sequence has ``last`` high. An odd count would leave the upper half of
+the final word zero. A symbol without reference-signal bins sends its
+``rs_*`` header alone, with ``rs_last`` high.
+
+====================================================  ==========  ==========
+symbol                                                ``rs_*``    ``eq_*``
+====================================================  ==========  ==========
+normal symbol 0, 4, 7 or 11, MBSFN symbol 0           201 words   401 words
+MBSFN extended symbol 2, 6 or 10                      301 words   301 words
+any other symbol                                      1 word      601 words
+====================================================  ==========  ==========
+
+Symbols leave in the order of their grants on both ports. The interleaving of
+transfers between ``rs_*`` and ``eq_*`` is free, and ``valid`` may fall
+between the words of a symbol.
+
+Weight sets
+-----------
+
+A weight set is one header word followed by 50 data words, with ``wt_last``
+on the 50th. Data word i holds resource blocks 2i and 2i + 1. The rules for
+incomplete sets and for when a header is accepted are in the plan, section
+*Weight store*. A header that names a stream at or above ``STREAMS`` or a
+subframe above 9 is taken, and its words up to ``wt_last`` are discarded. A
+header with ``wt_last`` high starts and ends an empty, incomplete set.
+
+
+Word formats
+============
+
+All values are two's complement unless stated.
+
+Sample
+------
+
+=========  ===========================
+bits       field
+=========  ===========================
+15:0       I
+31:16      Q
+=========  ===========================
+
+PHY word
+--------
+
+==============  ==============================================================
+signal, bits    field
+==============  ==============================================================
+data[31:0]      earlier sample of the word
+data[63:32]     later sample of the word
+tag[2:0]        stream
+tag[3]          frame mark, data[31:0] is sample 0 of subframe 0 of a frame
+valid           the word is present
+==============  ==============================================================
+
+East data word
+--------------
+
+=========  ==================================================================
+bits       field
+=========  ==================================================================
+31:0       subcarrier 2n of the port, as a sample
+63:32      subcarrier 2n + 1 of the port, zero if there is none
+=========  ==================================================================
+
+Symbol header
+-------------
+
+=========  ==================================================================
+bits       field
+=========  ==================================================================
+2:0        stream
+3          carrier
+7:4        subframe, 0 to 9
+11:8       symbol, 0 to 13 in a normal subframe. In an MBSFN subframe 0 and 1
+           for the normal-prefix symbols and the extended-grid index up to 11
+           for the others.
+16:12      block exponent E, 0 to 17
+17         MBSFN subframe
+18         extended prefix
+22:19      frame counter
+23         weight fallback, the symbol used the other bank's weights
+63:24      zero
+=========  ==================================================================
+
+Weight header
+-------------
+
+=========  ==================================================================
+bits       field
+=========  ==================================================================
+2:0        stream
+3          ignored, sent as zero
+7:4        subframe, 0 to 9
+63:8       ignored, sent as zero
+=========  ==================================================================
+
+Weight data word
+----------------
+
+Weights are Q4.12 (value / 4,096).
+
+=========  ==================================================================
+bits       field
+=========  ==================================================================
+15:0       I of resource block 2i
+31:16      Q of resource block 2i
+47:32      I of resource block 2i + 1
+63:48      Q of resource block 2i + 1
+=========  ==================================================================
+
+
+PHY macro
+=========
+
+``rflink_phy`` (instance ``u_phy``) is 30 x 55 um with an obstruction over its
+whole outline on M1 to M5. It needs a 5 um ring free of cells, and it draws
+15 mW from the core supply.
+
+==============  =====  =====  ===============  =============================================
+pin             dir    width  place            timing
+==============  =====  =====  ===============  =============================================
+``rx_p``        in     2      M4, west edge    analog lanes
+``rx_n``        in     2      M4, west edge    analog lanes
+``word_clk``    out    1      M4, east edge    122.88 MHz, source of ``phy_clk``
+``data``        out    64     M4, east edge    300 ps after the rise of ``word_clk``
+``tag``         out    4      M4, east edge    300 ps after the rise of ``word_clk``
+``valid``       out    1      M4, east edge    300 ps after the rise of ``word_clk``
+``lock``        out    1      M4, east edge    asynchronous
+``err``         out    1      M4, east edge    asynchronous
+``enable``      in     1      M4, east edge    asynchronous, no check
+``cfg``         in     16     M4, east edge    static while ``enable`` is high, no check
+``VDD``         inout  1      M6 stripes       supply
+``VSS``         inout  1      M6 stripes       ground
+==============  =====  =====  ===============  =============================================
+
+The Liberty view has one file for each corner, each with 0.300 ns. It gives
+``data``, ``tag`` and ``valid`` a rising-edge arc from the output
+``word_clk``. OpenSTA reads such an arc with warning 1212 and times the macro
+as a register on ``phy_clk``. ``lock`` and ``err`` have no arcs. The
+simulation model takes its words and clock from a package that the testbench
+fills.
+
+``enable`` is the ``CTRL`` enable bit ANDed with NOT ``scan_mode`` and with
+the released core reset. ``cfg`` follows ``PHY_CFG`` directly.
+
+
+Register ring
+=============
+
+The ring carries 8-bit bytes on ``ring_clk``. A frame is six consecutive
+bytes with ``ring_in_frame`` high on each. The node counts six bytes from the
+first byte with the frame signal high. Frames may therefore follow each other
+without a gap, and a frame whose signal falls before the sixth byte is
+dropped.
+
+=======  ========  ==========================================================
+byte     bits      field
+=======  ========  ==========================================================
+0        7         write (1) or read (0)
+0        6         response
+0        5         error
+0        4:0       node id
+1        7:0       register index
+2 to 5   7:0       data bits 7:0, 15:8, 23:16 and 31:24
+=======  ========  ==========================================================
+
+A frame whose id differs from the parameter ``NODE_ID`` (default 1), or whose
+response bit is set, passes from ``ring_in_*`` to ``ring_out_*`` with one
+cycle of delay. A request for the node (response bit 0) is absorbed and
+performed in the core domain through a four-phase request and acknowledge.
+The node then sends a response frame with the same id, write bit and index
+and the response bit set. A read returns the register value, and a write
+echoes its data. While the node absorbs a request, ``ring_out_frame`` stays
+low until the response is sent. ``ring_out_data`` is not defined while
+``ring_out_frame`` is low.
+
+The ring master keeps one frame outstanding and sends the next one only after the
+response has returned. A response begins at most 12 ``ring_clk`` cycles after
+the last byte of its request while neither domain is in reset.
+
+
+Registers
+=========
+
+Registers are 32 bits wide and reset by the core reset alone. Bits not listed
+read 0 and ignore writes. Indices not listed read 0, and writes to them and to
+read-only registers are ignored. Each access gets a response with the error
+bit clear unless the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 8 14 42
+
+   * - index
+     - name
+     - bits
+     - access
+     - reset
+     - meaning
+   * - 0x00
+     - ``ID``
+     - 31:0
+     - RO
+     - 0x5046_0000 + S
+     - block identity with ``STREAMS`` in the low bits (0x5046_0004 at four
+       streams)
+   * - 0x01
+     - ``CTRL``
+     - 0
+     - RW
+     - 0
+     - PHY enable
+   * - 0x02
+     - ``PHY_CFG``
+     - 15:0
+     - RW
+     - 0
+     - value of the PHY ``cfg`` pins
+   * - 0x03
+     - ``STREAM_EN``
+     - S-1:0
+     - RW
+     - 0
+     - bit s enables stream s
+   * - 0x04
+     - ``STREAM_CARRIER``
+     - S-1:0
+     - RW
+     - 0
+     - bit s is the carrier of stream s
+   * - 0x08
+     - ``C0_MBSFN``
+     - 9:0
+     - RW
+     - 0
+     - MBSFN bitmap of carrier 0, bit n for subframe n
+   * - 0x08
+     - ``C0_MBSFN``
+     - 16
+     - RW
+     - 0
+     - two normal-prefix symbols in an MBSFN subframe (0 means one)
+   * - 0x09
+     - ``C0_TIMING``
+     - 6:0
+     - RW
+     - 0
+     - window advance of carrier 0 in samples
+   * - 0x09
+     - ``C0_TIMING``
+     - 10:8
+     - RW
+     - 0
+     - vshift of carrier 0, 0 to 5
+   * - 0x0A
+     - ``C1_MBSFN``
+     - 9:0, 16
+     - RW
+     - 0
+     - as ``C0_MBSFN`` for carrier 1
+   * - 0x0B
+     - ``C1_TIMING``
+     - 6:0, 10:8
+     - RW
+     - 0
+     - as ``C0_TIMING`` for carrier 1
+   * - 0x10
+     - ``STATUS``
+     - 0
+     - RO
+     - 0
+     - link up
+   * - 0x10
+     - ``STATUS``
+     - 1
+     - RO
+     - 0
+     - ``lock``, synchronized
+   * - 0x10
+     - ``STATUS``
+     - 2
+     - RO
+     - 0
+     - ``err``, synchronized
+   * - 0x10
+     - ``STATUS``
+     - 3
+     - RO
+     - 0
+     - ``err`` seen since the last clear (sticky)
+   * - 0x11
+     - ``LINK_DOWN_COUNT``
+     - 15:0
+     - RO
+     - 0
+     - link-down events, saturating
+   * - 0x12
+     - ``ERR_COUNT``
+     - 15:0
+     - RO
+     - 0
+     - rising edges of ``err``, saturating
+   * - 0x13
+     - ``OVERRUN``
+     - S-1:0
+     - W1C
+     - 0
+     - bit s is set when stream s drops a symbol for overrun
+   * - 0x14 + s
+     - ``OVERRUN_COUNT`` s
+     - 15:0
+     - RO
+     - 0
+     - symbols of stream s dropped for overrun, saturating
+   * - 0x1C
+     - ``SYMBOL_COUNT``
+     - 31:0
+     - RO
+     - 0
+     - symbols whose readout finished, modulo 2^32
+   * - 0x1D
+     - ``CLEAR``
+     - 0
+     - WO
+     - 0
+     - writing 1 clears ``STATUS`` bit 3 and the counts at 0x11, 0x12,
+       0x14 + s and 0x1C (reads 0)
+
+S is ``STREAMS``. The ``vshift`` rule uses vshift mod 3, so the values 6 and 7
+act as 0 and 1. A stream's enable, carrier and its carrier's ``MBSFN`` and
+``TIMING`` registers may change only while the stream is disabled, and
+``PHY_CFG`` only while ``CTRL`` bit 0 is 0. A change at another time takes
+effect at once and its result is not specified.
+
+Start-up after core reset takes these steps:
+
+#. write the carrier and stream registers,
+#. set ``STREAM_EN`` for the active streams,
+#. write ``PHY_CFG`` and then set ``CTRL`` bit 0.
+
+The link comes up once the PHY locks, and each context starts at the next
+frame mark of its stream. Weight sets may be sent at any time after reset.
+
+
+Concurrent requests
+===================
+
+This section gives the outcome wherever two requests can meet on one address
+or resource, and states where the order is free.
+
+Buffer macro
+------------
+
+A context write and a load read never meet on one buffer macro. The overrun
+rule drops the writing symbol instead (plan, section *Stream buffers*). The
+engine asserts ``loaded`` no earlier than the cycle after its last read
+request. A symbol still counts as unloaded in the cycle of its ``loaded``
+pulse. A context that reaches its macro in that cycle therefore drops the
+new symbol. From the next cycle the macro is free.
+
+FFT banks
+---------
+
+No bank is read and written in one cycle (plan, section *FFT engine*). The
+load pass only writes and the readout only reads.
+
+Weight bank
+-----------
+
+A weight write and an equalizer read on the same bank in the same cycle
+resolve in favour of the read. The write waits a cycle and tries again, as
+often as needed. Accesses to different banks proceed together. Writes to a
+stream and bank chosen by a running readout also wait (plan, section *Weight
+store*). These waits show at the port only as ``wt_ready`` low, and the stored
+set is the same.
+
+Weight header and bank release
+------------------------------
+
+A header is accepted under the release rule in the plan, section *Weight
+store*. While it waits, the header and at most three words behind it are
+taken before ``wt_ready`` falls, and no later word is taken until the header
+is accepted. A testbench must not rely on the exact number. A symbol of the
+subframe that the bank held never uses any word of the new set.
+
+If a readout chooses a stream and bank in the cycle in which a header for the
+same stream and bank would be accepted, the readout wins and the header waits
+until the readout ends. If the header was accepted earlier, the set is being
+written and is incomplete, so a readout that needs it falls back to the other
+bank and sets the fallback bit. A readout that falls back takes the other bank
+whatever it holds, including a set that is incomplete, being written or never
+written. The data of such a symbol is not specified, and the fallback bit
+marks it.
+
+Output stalls
+-------------
+
+``rs_ready`` and ``eq_ready`` may change in any cycle, independent of
+``valid``. The block does not wait for ready before it raises ``valid``. While
+a port's ready is low, its word holds. Both ports are fed by one readout, so
+a stall on either port stops it. The other port then delivers only the words
+that were produced before the readout stopped, and the readout resumes when
+both ports can take words again. No word is lost or repeated on either port.
+Neither output waits on ``wt_*``, to avoid a deadlock with the estimator. The
+engine stays busy until both last words are taken, so a long stall delays
+later grants, and the overrun rule applies to the buffers meanwhile.
+
+Scheduler
+---------
+
+Ties between equal deadlines are settled in the plan, section *Scheduler*. A
+symbol that becomes ready in the cycle of a grant is considered from the next
+cycle.
+
+Link-down event
+---------------
+
+A word that reaches a context in the cycle of the link-down pulse is
+discarded. If it would have completed a symbol, the symbol is dropped and does
+not become ready. A symbol that became ready before the pulse is kept.
+
+Registers and counts
+--------------------
+
+A write of 1 to an ``OVERRUN`` bit in the cycle in which the same stream
+records an overrun leaves the bit set. A ``CLEAR`` write in the cycle of an
+event clears the count and the event is not counted. A read in the cycle of a
+hardware update returns either the value before or the value after it, and
+the order is free.
+
+Ring access and resets
+----------------------
+
+=============================================  ===============================================
+situation                                      outcome
+=============================================  ===============================================
+frame arrives while the node is in ring reset  ignored, and frames for other nodes are lost
+                                               too, because nothing passes through the node
+ring reset during a frame or handshake         the node drops the frame and sends no response.
+                                               An access already handed to the core domain is
+                                               performed. The node waits for the acknowledge
+                                               to fall before its next request.
+request while the core is in reset             response with the error bit set, nothing is
+                                               accessed
+core reset while a request is outstanding      one response. With the error bit set, nothing
+                                               was accessed after the reset. With it clear,
+                                               the access was performed, before or after the
+                                               reset, possibly twice, which for all registers
+                                               has the effect of once.
+=============================================  ===============================================
+
+The core reset status reaches the node through a synchronizer. A request
+that completes within a few ``ring_clk`` cycles of the release of core reset
+is answered either with the error bit set and no access, or normally with the
+access performed on the reset values.
+
+First cycle after each reset
+----------------------------
+
+Core reset takes effect at the first rising edge of ``core_clk`` after
+``core_rst_n`` falls and ends at the second or third rising edge after it
+rises. A word transferred on ``wt_*`` at that first edge is discarded with
+the rest of the core state. Ring reset ends likewise at the second or third
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises. The PHY domain leaves
+reset two word clocks after its reset sources clear, while the link is in
+state RELEASE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - reset
+     - port or resource
+     - access in the first cycle after the reset
+   * - core
+     - ``wt_*``
+     - ``wt_ready`` is still low in the first cycle. A word held on
+       ``wt_valid`` is taken once ``wt_ready`` rises, which is within four
+       cycles, because all banks are free after reset.
+   * - core
+     - ``rs_*``, ``eq_*``
+     - ``rs_valid`` and ``eq_valid`` are low and the ready inputs have no
+       effect. No symbol leaves before the link is up and a window completes.
+   * - core
+     - registers
+     - A request that reaches the core domain in its first cycle is performed
+       on the reset values.
+   * - core
+     - PHY
+     - ``enable`` stays low until ``CTRL`` bit 0 is set, and the link is in
+       state DOWN.
+   * - ring
+     - ``ring_in_*``
+     - A frame whose first byte is presented in the first cycle after ring
+       reset is received and answered.
+   * - ring
+     - registers
+     - Values are unchanged, and the first request is performed normally.
+   * - PHY domain
+     - PHY word
+     - The first word that the PHY presents with ``valid`` after its domain
+       leaves reset is captured and delivered. No earlier word is delivered.
+       If it carries the frame mark, its stream starts counting at it.
+
+During ring reset ``ring_out_frame`` is low. The control outputs
+``wt_ready``, ``rs_valid``, ``rs_last``, ``eq_valid``, ``eq_last`` and
+``ring_out_frame`` and the PHY ``enable`` hold a known value (0 or 1) in each
+cycle after their domain's reset has taken effect.
