@@ -1,7 +1,7 @@
 module pasodoble_feq
   import feq_pkg::*;
 #(
-  parameter int STREAMS = 4
+  parameter int STREAMS = 3
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

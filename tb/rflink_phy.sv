@@ -16,8 +16,6 @@ module rflink_phy (
 
   import rflink_phy_pkg::*;
 
-  localparam realtime OUTPUT_DELAY = 0.300ns;
-
   logic word_valid;
 
   initial begin
@@ -44,7 +42,7 @@ module rflink_phy (
     if (enable !== 1'b1) begin
       word_valid = 1'b0;
     end else begin
-      #(OUTPUT_DELAY);
+      #(output_delay);
       if (enable !== 1'b1 || (send_gaps && gap_next)) begin
         word_valid = 1'b0;
       end else if (word_data.size() > 0 && word_tag.size() > 0) begin

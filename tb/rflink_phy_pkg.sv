@@ -3,6 +3,9 @@ package rflink_phy_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // pin timing of the macro's views
+  realtime     output_delay = 0.300ns;
+
   // stimulus from the testbench
   realtime     half_period = 4.069ns;
   bit          lock_level = 1'b1;

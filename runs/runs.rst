@@ -1,0 +1,45 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of sign-off. WNS and TNS are setup slack of
+``core_clk`` at SS with the full constraints; hold, overflow and DRC columns
+stay empty until the stage that measures them. A record of each run that
+decided something is linked from the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - STREAMS
+     - cells
+     - area (um2)
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+   * - `r01 <r01_first_synthesis.rst>`_
+     - 4d2a7d6
+     - synthesis
+     - 4
+     - 79,489
+     - 8,975
+     -
+     -
+     -
+     -
+     -
+   * - `r01 <r01_first_synthesis.rst>`_
+     - 4d2a7d6
+     - synthesis
+     - 3
+     - 75,432
+     - 8,651
+     -
+     -
+     -
+     -
+     -
