@@ -79,7 +79,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=link",
-      "+test=registers"
+      "+test=registers",
+      "+test=stalls"
     ]
   },
   "spec": "doc/plan.rst",

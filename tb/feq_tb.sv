@@ -144,6 +144,7 @@ module feq_tb;
   int edges_after_release;
   bit live;
   bit backpressure;
+  bit hold_eq;
   int stall_left;
   bit stall_rs;
   bit stall_eq;
@@ -867,7 +868,7 @@ module feq_tb;
   always @(negedge core_clk) begin
     if (!backpressure) begin
       rs_ready = 1'b1;
-      eq_ready = 1'b1;
+      eq_ready = !hold_eq;
     end else begin
       if (stall_left == 0 && next_random() % 1000 < 3) begin
         stall_left = 20 + int'(next_random() % 300);
@@ -1845,6 +1846,300 @@ module feq_tb;
     final_checks(0, 2);
   endtask
 
+  function automatic int symbol_key(int stream, int subframe, int symbol);
+    return stream * 4096 + frame_number[stream] * 256 + subframe * 16 + symbol;
+  endfunction
+
+  // samples that a ready symbol allows before the context writes into its first macro
+  function automatic int ready_deadline(int stream, int subframe, int symbol);
+    int c;
+    bit mbsfn;
+    int next_first;
+    c = stream_carrier[stream];
+    mbsfn = carrier_map[c][subframe];
+    if (symbol + 1 < window_count(mbsfn))
+      next_first = window_table[c][mbsfn][symbol + 1];
+    else
+      next_first = SUBFRAME_SAMPLES + window_table[c][carrier_map[c][(subframe + 1) % 10]][0];
+    return next_first - (window_table[c][mbsfn][symbol] + FFT_SIZE) + 1024;
+  endfunction
+
+  // the window of the current subframe that the stream has not completed yet
+  function automatic int next_symbol(int stream);
+    int c;
+    int offset;
+    bit mbsfn;
+    c = stream_carrier[stream];
+    offset = position[stream] % SUBFRAME_SAMPLES;
+    mbsfn = carrier_map[c][position[stream] / SUBFRAME_SAMPLES];
+    for (int l = 0; l < window_count(mbsfn); l++)
+      if (window_table[c][mbsfn][l] + FFT_SIZE > offset)
+        return l;
+    return window_count(mbsfn);
+  endfunction
+
+  task automatic wait_delivered();
+    while (feeder_busy() || rflink_phy_pkg::word_data.size() != 0)
+      @(negedge core_clk);
+    repeat (64) @(negedge core_clk);
+  endtask
+
+  task automatic wait_weights_within(int cycles, string moment);
+    longint start;
+    start = cycle;
+    @(negedge core_clk);
+    while ((weight_queue.size() != 0 || weight_busy) && cycle - start < cycles)
+      @(negedge core_clk);
+    if (weight_queue.size() != 0 || weight_busy)
+      check_fail($sformatf("%0s: weight sets still waiting %0d cycles later (%0d queued, wt_ready %b)", moment,
+                           cycles, weight_queue.size(), wt_ready));
+  endtask
+
+  task automatic wait_done(symbol_record r, int cycles);
+    longint start;
+    start = cycle;
+    while (!(r.rs_done && r.eq_done) && cycle - start < cycles)
+      @(negedge core_clk);
+    if (!(r.rs_done && r.eq_done))
+      check_fail($sformatf("%0s had not left %0d cycles later", r.name(), cycles));
+  endtask
+
+  // the engine is held on one symbol while every stream readies a symbol with a chosen deadline
+  task automatic rank_round(int occupier, bit reverse, string round, output bit separated);
+    int symbol [MAX_STREAMS];
+    int target [MAX_STREAMS];
+    int extra [MAX_STREAMS];
+    int keys [$];
+    string expected_text;
+    string actual_text;
+    int most_written;
+    int soonest;
+    int rank;
+    bit in_order;
+
+    hold_eq = 1'b1;
+    feed_pattern = '{occupier};
+    feed(occupier, window_start(occupier, 0, next_symbol(occupier)) + FFT_SIZE);
+    wait_stopped(occupier);
+
+    // samples sent after a window ends count its deadline down, and then the feed stops
+    feed_pattern.delete();
+    most_written = 0;
+    soonest = 0;
+    for (int s = 0; s < streams; s++) begin
+      symbol[s] = next_symbol(s);
+      target[s] = 300 + 150 * (reverse ? streams - 1 - s : s);
+      extra[s] = (ready_deadline(s, 0, symbol[s]) - target[s]) & ~1;
+      if (extra[s] > extra[most_written])
+        most_written = s;
+      if (target[s] < target[soonest])
+        soonest = s;
+      feed_pattern.push_back(s);
+      feed(s, window_start(s, 0, symbol[s]) + FFT_SIZE + extra[s]);
+    end
+    separated = most_written != soonest;
+    wait_delivered();
+    hold_eq = 1'b0;
+    drain();
+
+    // grant order on eq_data
+    expected_text = "";
+    for (int place = 0; place < streams; place++) begin
+      int s;
+      s = reverse ? streams - 1 - place : place;
+      keys.push_back(symbol_key(s, 0, symbol[s]));
+      expected_text = {expected_text, $sformatf(" %0d (deadline %0d)", s, target[s])};
+    end
+    actual_text = "";
+    rank = 0;
+    in_order = 1'b1;
+    foreach (header_order[1][i])
+      foreach (keys[k])
+        if (header_order[1][i].key() == keys[k]) begin
+          actual_text = {actual_text, $sformatf(" %0d", header_order[1][i].stream)};
+          if (k != rank)
+            in_order = 1'b0;
+          rank++;
+        end
+    if (!in_order || rank != streams)
+      check_fail($sformatf("%0s round: streams were granted in the order%0s, expected%0s", round, actual_text,
+                           expected_text));
+  endtask
+
+  // every stream readies a symbol behind the held engine and drops the next one at its second macro
+  task automatic overrun_all(int occupier);
+    hold_eq = 1'b1;
+    feed_pattern = '{occupier};
+    feed(occupier, window_start(occupier, 0, next_symbol(occupier)) + FFT_SIZE);
+    wait_stopped(occupier);
+
+    feed_pattern.delete();
+    for (int s = 0; s < streams; s++) begin
+      int dropped;
+      dropped = next_symbol(s) + 1;
+      expected_drops.push_back(symbol_key(s, 0, dropped));
+      feed_pattern.push_back(s);
+      feed(s, window_start(s, 0, dropped) + FFT_SIZE + 64);
+    end
+    wait_delivered();
+    hold_eq = 1'b0;
+    drain();
+
+    reg_expect(REG_OVERRUN, (1 << streams) - 1, " after an overrun on every stream");
+    for (int s = 0; s < streams; s++)
+      reg_expect(REG_OVERRUN_COUNT + s, 1, $sformatf(" (OVERRUN_COUNT %0d after one overrun)", s));
+    reg_write(REG_OVERRUN, (1 << streams) - 1);
+    reg_expect(REG_OVERRUN, 0, " after writing ones to every bit");
+  endtask
+
+  task automatic test_stalls();
+    int carrier_mask;
+    bit separated;
+    bit any_separated;
+    symbol_record waiting;
+    symbol_record fallback_symbol;
+    symbol_record in_flight [$];
+    longint last_left;
+
+    carrier_mask = 0;
+    for (int s = 0; s < streams; s++)
+      if (s == 2 || s == 3)
+        carrier_mask |= 1 << s;
+    set_carrier(0, 0, 1'b0, 40, 3);
+    set_carrier(1, 10'h001, 1'b0, 20, 1);
+    set_streams((1 << streams) - 1, carrier_mask);
+    for (int s = 0; s < streams; s++)
+      queue_weights(s, 0, s % 4);
+    wait_weights();
+    link_up(16'h0009);
+
+    // early frame marks step every frame counter to 8 or more, wrapping it on streams 1 and up
+    for (int s = 0; s < streams; s++) begin
+      feed_pattern = '{s};
+      for (int mark = 0; mark <= 8 + 19 * s; mark++) begin
+        new_frame(s, 0, 1'b0);
+        feed(s, 2);
+        wait_stopped(s);
+      end
+    end
+
+    // deadline ranking against the stream order, then with it
+    rank_round(0, 1'b1, "reversed", separated);
+    any_separated = separated;
+    rank_round(1, 1'b0, "forward", separated);
+    any_separated |= separated;
+    if (!any_separated)
+      check_fail("no round gave the most samples since ready to a stream without the smallest deadline");
+
+    overrun_all(0);
+
+    // symbol 13 is dropped while symbol 12 waits behind the held engine
+    expected_drops.push_back(symbol_key(0, 0, 13));
+    fallback_plan[0][1] = 1'b1;
+    feed_pattern = '{0};
+    feed(0, window_start(0, 1, 5) + 200);
+    wait_position(0, window_start(0, 0, 11) + 1800);
+    hold_eq = 1'b1;
+    queue_weights(0, 2, 2);
+    wait_position(0, SUBFRAME_SAMPLES + 200);
+    hold_eq = 1'b0;
+    waiting = by_key.exists(symbol_key(0, 0, 12)) ? by_key[symbol_key(0, 0, 12)] : null;
+    wait_weights_within(20000, "subframe 2 set after an overrun");
+    if (waiting == null) begin
+      check_fail("symbol 12 of subframe 0 was not sent");
+    end else begin
+      wait_done(waiting, 5000);
+      if (header_cycle[0][2] == 0)
+        check_fail("the subframe 2 header was never accepted after symbol 13 was dropped");
+      else if (header_cycle[0][2] > waiting.done_cycle() + 64)
+        check_fail($sformatf("the subframe 2 header was accepted %0d cycles after symbol 12 left",
+                             header_cycle[0][2] - waiting.done_cycle()));
+    end
+
+    // the subframe 1 set arrives while symbol 0 of subframe 1 is read out with the subframe 2 set
+    while (!(by_key.exists(symbol_key(0, 1, 0)) && by_key[symbol_key(0, 1, 0)].started))
+      @(negedge core_clk);
+    fallback_symbol = by_key[symbol_key(0, 1, 0)];
+    fallback_plan[0][1] = 1'b0;
+    queue_weights(0, 1, 3);
+    queue_weights(0, 4, 1);
+    wait_weights_within(5000, "sets offered during a readout");
+    wait_done(fallback_symbol, 5000);
+    if (!(complete_cycle[0][1] > 0 && complete_cycle[0][1] < fallback_symbol.done_cycle()))
+      check_fail("the subframe 1 set did not arrive during the readout of symbol 0 of subframe 1");
+
+    // a readout lasts at least 601 cycles from its header
+    if (header_cycle[0][4] < fallback_symbol.started_cycle + 500)
+      check_fail($sformatf("the subframe 4 header was accepted %0d cycles into a readout that uses its bank",
+                           header_cycle[0][4] - fallback_symbol.started_cycle));
+    else if (header_cycle[0][4] > fallback_symbol.done_cycle() + 64)
+      check_fail($sformatf("the subframe 4 header was accepted %0d cycles after the readout that held its bank",
+                           header_cycle[0][4] - fallback_symbol.done_cycle()));
+
+    // symbol 3 of subframe 1 held in the engine and symbol 4 ready when the link drops
+    wait_position(0, window_start(0, 1, 3) + 1800);
+    hold_eq = 1'b1;
+    wait_stopped(0);
+    for (int l = 3; l <= 4; l++)
+      if (by_key.exists(symbol_key(0, 1, l)))
+        in_flight.push_back(by_key[symbol_key(0, 1, l)]);
+    if (in_flight.size() != 2)
+      check_fail($sformatf("only %0d of symbols 3 and 4 of subframe 1 were sent before the link dropped",
+                           in_flight.size()));
+
+    // a frame mark just ahead of the drop, which a stale word would replay
+    new_frame(1, 0, 1'b0);
+    feed_pattern = '{1};
+    feed(1, 4);
+    wait_stopped(1);
+    while (longint'(rflink_phy_pkg::words_sent) != pushed_words)
+      @(negedge core_clk);
+    repeat (20) @(negedge core_clk);
+    feed_on = 1'b0;
+
+    // lock falls for less than a word clock while CTRL stays set
+    rflink_phy_pkg::lock_level = 1'b0;
+    repeat (6) @(negedge core_clk);
+    rflink_phy_pkg::lock_level = 1'b1;
+    cancel_unsent();
+    new_frame(0, 40, 1'b1);
+    new_frame(1, 0, 1'b1);
+
+    // the subframe 3 header waits for symbols 3 and 4 alone, and the sets behind it follow
+    queue_weights(0, 3, 1);
+    for (int s = 1; s < streams; s++)
+      queue_weights(s, 1, s % 4);
+    queue_weights(0, 0, 2);
+    repeat (3000) @(negedge core_clk);
+    hold_eq = 1'b0;
+    wait_weights_within(20000, "sets offered after the link dropped");
+    last_left = 0;
+    foreach (in_flight[i]) begin
+      wait_done(in_flight[i], 5000);
+      if (in_flight[i].done_cycle() > last_left)
+        last_left = in_flight[i].done_cycle();
+    end
+    if (header_cycle[0][3] == 0)
+      check_fail("the subframe 3 header was never accepted after the link dropped in subframe 1");
+    else if (header_cycle[0][3] > last_left + 64)
+      check_fail($sformatf("the subframe 3 header was accepted %0d cycles after the last symbol of subframe 1 left",
+                           header_cycle[0][3] - last_left));
+    if (complete_cycle[0][0] > last_left + 1000)
+      check_fail($sformatf("the sets behind the subframe 3 header finished %0d cycles after it could be accepted",
+                           complete_cycle[0][0] - last_left));
+
+    // reception starts again at the next frame mark
+    wait_link(1'b1);
+    reg_expect(REG_STATUS, 32'h3, " after a short loss of lock");
+    reg_expect(REG_LINK_DOWN_COUNT, 1, " after a short loss of lock");
+    feed_pattern = '{0, 1};
+    feed_pointer = 0;
+    feed(0, symbol_limit(0, 0, 1));
+    feed(1, symbol_limit(1, 0, 1));
+    feed_on = 1'b1;
+    drain();
+    final_checks(1, 1);
+  endtask
 
   // each run is a process of its own, which keeps the C++ that Verilator writes for it small
   initial begin : registers_run
@@ -1935,6 +2230,14 @@ module feq_tb;
     end
   end
 
+  initial begin : stalls_run
+    wait (bench_ready);
+    if (test_name == "stalls") begin
+      test_stalls();
+      run_done = 1'b1;
+    end
+  end
+
   initial begin : main
     $timeformat(-9, 3, " ns", 0);
     core_rst_n = 1'b0;
@@ -1961,6 +2264,7 @@ module feq_tb;
     pushed_words = 0;
     noise_count = 0;
     backpressure = 1'b0;
+    hold_eq = 1'b0;
     stall_left = 0;
     weight_busy = 1'b0;
     weight_accepts = 0;
@@ -2017,6 +2321,7 @@ module feq_tb;
       "backpressure": watchdog_ns = 150_000;
       "overrun": watchdog_ns = 200_000;
       "fullscale": watchdog_ns = 150_000;
+      "stalls": watchdog_ns = 900_000;
       default: watchdog_ns = 200_000;
     endcase
 
@@ -2026,7 +2331,7 @@ module feq_tb;
 
     case (test_name)
       "registers", "latency", "workload", "mbsfn", "weights", "backpressure", "overrun", "fullscale", "core_reset",
-      "ring_reset", "link": bench_ready = 1'b1;
+      "ring_reset", "link", "stalls": bench_ready = 1'b1;
       default: begin
         check_fail($sformatf("unknown test %0s", test_name));
         run_done = 1'b1;
