@@ -4,11 +4,12 @@ Design review
 
 Each row is a fault shown by working a concrete case through the plan, with
 the fix now in the specification and the test or run that covers it. Runs are
-those of the testbench, and a test marked planned does not exist yet.
+those of the testbench. A check marked planned belongs to the first full pass
+of the flow and does not exist yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 43 8 28 16
+   :widths: 5 40 8 25 22
 
    * - id
      - failing case
@@ -22,45 +23,48 @@ those of the testbench, and a test marked planned does not exist yet.
      - high
      - bank from the descriptor, released after the held subframe's last
        symbol, ``wt_ready`` low until then
-     - weights (planned)
+     - weights, stalls
    * - R2
      - A word has no write mask, so it is written after its b half. The stated
        stages put that write an even distance from the read, into a read slot
        of all four banks, and a bubble makes the latency about 5,030.
      - high
      - read-to-write distance odd and at most 11
-     - latency, workload, bank assertion (planned)
+     - latency, workload, and the assertion in the FFT bank wrapper that no
+       cycle both reads and writes a bank
    * - R3
      - The kit's SRAM models OR each write into the old word, so a first
        write leaves X where data is 0 and later writes corrupt earlier data.
      - high
      - own model of both macros, named for sign-off
-     - own script, write over a write on both models (planned)
+     - macro model test (``make sram-model``), which the kit's model fails
+       and the project's passes
    * - R4
      - Idle clock gates leave gated flops in their power-up state through
        reset. From all ones eleven words then leave before the first header.
      - high
      - reset ORed into every gate enable, reset held 8 cycles
-     - core_reset, four-state simulation, sign-off gatesim (planned)
+     - core_reset, with the four-state simulation and sign-off gatesim
+       (planned)
    * - R5
      - A PHY disable with the FIFO empty at pointer 8 (Gray 1100) zeroes the
        write pointer only. The read side sees eight stale words and the
        contexts stay misaligned for up to a frame.
      - high
      - link-down event holds the read side, drops partials, waits for a mark
-     - link (planned)
+     - link, stalls
    * - R6
      - x[256] = 12,000 + j12,000 with x[1,280] = -12,000 - j12,000 gives
        b[256] = 33,941, beyond 16 bits, with no peak to shift by.
      - medium
      - context keeps the peak, radix-2 shift of 0 to 2 bits
-     - fullscale (planned)
+     - fullscale
    * - R7
      - With a single output register and a registered ready, each fall of
        ready hands one more word to a register that still holds one.
      - medium
      - two-entry skid buffers on every east port
-     - backpressure (planned)
+     - backpressure
    * - R8
      - The flops driving the PHY ``enable`` and ``cfg`` are on the chains, so
        shift toggles them and can leave the PHY enabled with a random setting.
@@ -72,48 +76,48 @@ those of the testbench, and a test marked planned does not exist yet.
        read-to-write distance, and the 520-cycle budget allows up to 11.
      - medium
      - bound stated, room for one or two more stages
-     - sign-off timing at SS, latency (planned)
+     - placed timing of the loop at SS, run r02 (WNS positive at 1.240 ns)
    * - R10
      - The second antenna of a carrier always waits an engine time (about
        7,490 cycles), so a figure over both fails a limit for an idle engine.
      - medium
      - one-stream figure, contended case printed without a limit
-     - latency, workload (planned)
+     - latency (``FIGURE latency_cycles`` 3,727 against 3,800), workload
    * - S1
      - Ready falls for one cycle while ``valid`` is high. A register that
        advances on last cycle's ready replaces the word not taken, and repeats
        one when ready returns.
      - high
      - port ready used directly in the output register enable, skid behind
-     - backpressure (planned)
+     - backpressure
    * - S2
      - A loss of lock with the enable set, or a short disable, does not reset
        the PHY domain, and the read side waits for a report that never comes.
      - high
      - link state requests the PHY-domain reset until the report arrives
-     - link (planned)
+     - link, stalls
    * - S3
      - After a link-down in mid-subframe its last symbol never arrives, so a
        release that waits for it never comes and ``wt_ready`` stays low.
      - high
      - release counts only symbols that can still arrive
-     - link, weights (planned)
+     - stalls
    * - S4
      - Symbol 13 is dropped for overrun while symbol 12 of its subframe is
        ready. Releasing on the drop lets the next set overwrite the weights
        that symbol 12 then reads.
      - high
      - a drop frees nothing
-     - weights, overrun (planned)
+     - stalls
    * - S5
      - A set arrives during the readout of its subframe, or not at all. The
        symbol mixes two sets, or silently uses weights two subframes old.
      - medium
      - one complete set chosen at readout start, fallback bit, writes held
-     - weights (planned)
+     - weights, stalls
    * - S6
      - Ranking by words written since ready ignores prefixes and MBSFN gaps,
        so a stream in a long gap goes first and a nearer deadline overruns.
      - medium
      - rank by samples left before overwrite, lower stream on ties
-     - overrun, workload (planned)
+     - stalls, overrun

@@ -2,7 +2,7 @@
 Pasodoble-FEQ interface
 =======================
 
-The top is ``pasodoble_feq #(parameter int STREAMS = 4)``, with ``STREAMS``
+The top is ``pasodoble_feq #(parameter int STREAMS = 3)``, with ``STREAMS``
 from 3 to 5. Core-domain ports are sampled and driven on the rising edge of
 ``core_clk``. On the valid/ready ports a word is transferred at a rising
 edge at which ``valid`` and ``ready`` are both high. Once ``valid`` is high,
@@ -291,8 +291,8 @@ bit clear unless the core is in reset.
      - 31:0
      - RO
      - 0x5046_0000 + S
-     - block identity with ``STREAMS`` in the low bits (0x5046_0004 at four
-       streams)
+     - block identity with ``STREAMS`` in the low bits (0x5046_0003 at the
+       default of three streams)
    * - 0x01
      - ``CTRL``
      - 0
@@ -477,9 +477,10 @@ same stream and bank would be accepted, the readout wins and the header waits
 until the readout ends. If the header was accepted earlier, the set is being
 written and is incomplete, so a readout that needs it falls back to the other
 bank and sets the fallback bit. A readout that falls back takes the other bank
-whatever it holds, including a set that is incomplete, being written or never
-written. The data of such a symbol is not specified, and the fallback bit
-marks it.
+whatever it holds. If that bank holds a complete set, the symbol is equalized
+with it. If the set there is incomplete or being written, or the bank was never
+written for the stream since core reset, the data words of the symbol are not
+specified, while its header (fallback bit set) and word counts are as usual.
 
 Output stalls
 -------------
@@ -531,11 +532,11 @@ ring reset during a frame or handshake         the node drops the frame and send
                                                to fall before its next request.
 request while the core is in reset             response with the error bit set, nothing is
                                                accessed
-core reset while a request is outstanding      one response. With the error bit set, nothing
-                                               was accessed after the reset. With it clear,
-                                               the access was performed, before or after the
-                                               reset, possibly twice, which for all registers
-                                               has the effect of once.
+core reset while a request is outstanding      the access is performed exactly once, before
+                                               or after the reset, and answered with the
+                                               error bit clear. A write answered without
+                                               error may therefore be cleared by the reset
+                                               that follows it.
 =============================================  ===============================================
 
 The core reset status reaches the node through a synchronizer. A request
@@ -548,11 +549,11 @@ First cycle after each reset
 
 Core reset takes effect at the first rising edge of ``core_clk`` after
 ``core_rst_n`` falls and ends at the second or third rising edge after it
-rises. A word transferred on ``wt_*`` at that first edge is discarded with
-the rest of the core state. Ring reset ends likewise at the second or third
-rising edge of ``ring_clk`` after ``ring_rst_n`` rises. The PHY domain leaves
-reset two word clocks after its reset sources clear, while the link is in
-state RELEASE.
+rises. A word transferred on ``wt_*`` in the cycle in which ``core_rst_n``
+falls is discarded with the rest of the core state. Ring reset ends likewise
+at the second or third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+The PHY domain leaves reset two word clocks after its reset sources clear,
+while the link is in state RELEASE.
 
 .. list-table::
    :header-rows: 1

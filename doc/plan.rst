@@ -10,19 +10,21 @@ used subcarriers with per-resource-block weights from the channel estimator.
 Reference-signal bins leave raw towards the estimator on ``rs_*``, and
 equalized data leaves towards the demapper on ``eq_*``.
 
-The block is one flat level, ``pasodoble_feq``, on ASAP7 at 806.4 MHz. It
-contains about 52,000 standard cells, 18 SRAM macros at four streams and the
-PHY macro ``rflink_phy`` (instance ``u_phy``). The PHY is a black box whose
-LEF, Liberty and simulation model are written by the project. Ports, word
-formats and registers are given in *Pasodoble-FEQ interface*.
+The block is one flat level, ``pasodoble_feq``, on ASAP7 at 806.4 MHz. At
+the default of three streams it contains 15 SRAM macros and the PHY macro
+``rflink_phy`` (instance ``u_phy``), and the first synthesis gave 75,432
+standard cells (8,651 um2) against about 52,000 planned. The PHY is a black
+box whose LEF, Liberty and simulation model are written by the project. Ports,
+word formats and registers are given in *Pasodoble-FEQ interface*.
 
 The parameter ``STREAMS`` of the top sets the number of sample streams. It
-defaults to 4 and accepts 3 to 5. It sets the number of window contexts, the
+defaults to 3 and accepts 3 to 5. It sets the number of window contexts, the
 number of buffer macros (three per stream), the width of the buffer read
-multiplexer and the low bits of the ``ID`` register. It is set once, after the
-first synthesis, to the value whose cell count lies nearest 52,000, and the
-outline is fixed with it at RTL freeze. Five is the upper bound because the
-weight banks hold 50 rows a stream in 256 rows.
+multiplexer and the low bits of the ``ID`` register. The default was chosen
+from the first synthesis (run record *r01: first full synthesis*), which gave
+79,489 cells at four streams and 75,432 at three. Three lies nearest the
+planned 52,000, and the outline is fixed with it at RTL freeze. Five is the
+upper bound because the weight banks hold 50 rows a stream in 256 rows.
 
 
 Data flow
@@ -291,9 +293,13 @@ not in the cycle of its previous grant. A ready symbol is granted within
 the engine, and the engine stays busy until the equalizer reports that both
 last words have been taken at the ports.
 
-Disabling a stream drops its partial symbol. Its ready symbol, if any, stays
-ready but is not granted until the stream is enabled again, and it holds its
-weight bank meanwhile. A symbol already granted finishes normally.
+Disabling a stream drops its partial symbol, and a symbol already granted
+finishes normally. A ready symbol of a disabled stream stays ready. The
+scheduler does not grant it until the stream is enabled again, and it holds
+its weight bank meanwhile, so a header of that stream for that bank waits with
+``wt_ready`` low, and so do the sets behind it on the port. A stream must
+therefore be disabled only after its last symbol has left the east ports, or
+the weight port will wait until the stream is enabled again.
 
 Ranking by samples left, rather than by time since a symbol became ready,
 accounts for prefixes, MBSFN gaps and subframe boundaries. When the streams
@@ -523,8 +529,8 @@ nothing. Until the header is accepted it waits and ``wt_ready`` falls. Because
 the port carries all streams, a waiting header also holds back the sets of
 other streams behind it.
 
-The last symbol of a subframe can be read out up to about 15,000 cycles after
-the subframe boundary at four aligned streams (three engine times of waiting
+The last symbol of a subframe can be read out up to about 11,200 cycles after
+the subframe boundary at three aligned streams (two engine times of waiting
 and its latency), and ``wt_ready`` may stay low that long for the header
 two subframes ahead.
 
@@ -580,34 +586,22 @@ weight banks        2       256 x 64    16.72 x 42.0     100 RBs as 50 words a s
                                                          5 x 50 = 250 rows, two subframes
 ==================  ======  ==========  ===============  ====================================
 
-S is ``STREAMS``. The kit's simulation model ORs each write into the old
-word. The project therefore writes a model of both macros in which a write
-overwrites, a write cycle returns the old word, and a cycle without ``ce_in``
-returns unknown data. It is named as the macro model for sign-off and used in
-all of the project's simulations. Read data is used only in the cycle after the
-read.
-
-Core outline
-------------
-
-Utilization counts standard cells, taps and all macros against the core area.
-At four streams the twelve buffer macros take 16,854 um2, the six bank macros
-4,213 um2 and the PHY 1,650 um2, together 22,717 um2. With about 10,600 um2 of
-cells after scan and repair the total is 33,317 um2. At 52% the core is
-64,072 um2, and a width of 1.6 times the height gives 200 um by 320 um. The
-same formula sets the outline from the synthesized area at RTL freeze. The
-PHY's 5 um cell-free ring (625 um2 inside the core) is not counted in the
-utilization.
+S is ``STREAMS``. The default has nine buffer macros, 15 macros in all. The
+kit's simulation model ORs each write into the old word. The project therefore
+writes a model of both macros in which a write overwrites, a write cycle
+returns the old word, and a cycle without ``ce_in`` returns unknown data. It is
+named as the macro model for sign-off and used in all of the project's
+simulations. Read data is used only in the cycle after the read.
 
 East edge
 ---------
 
 The three east interfaces carry 67 pins each (64 data, ``valid``, ``last``,
-``ready``), 201 pins on the 200 um edge, about one pin a micrometre. The M4
-track pitch is 48 nm and the M6 pitch 64 nm, and the pins use a small share of
-the tracks. The constraint is the routing into the 38 um column of the
-equalizer and output registers, which is why the weight banks there are set
-back from the edge.
+``ready``), 201 pins on the 182.5 um edge. Each interface takes a third of the
+edge, which puts its pins 0.9 um apart. The M4 track pitch is 48 nm and the M6
+pitch 64 nm, and the pins use a small share of the tracks. The constraint is
+the routing from the pins into the equalizer and the output registers, which
+is why the weight banks are set back 26 um from the edge.
 
 Buffer read path
 ----------------
@@ -618,12 +612,13 @@ macro clock to the engine register has one cycle. The macro's clock-to-output
 is 218 ps in its view, 240 ps with the 10% derate. With 40 ps of uncertainty
 and about 40 ps of register setup, 920 ps remain for the multiplexer and wire,
 about 875 ps of nominal delay after the 5% OCV. The multiplexer is 3:1 inside
-each stream (select registered at the read edge) and S:1 in ``fft_ctrl``, 12:1
-at four streams. The farthest buffer macro is about 250 um of wire from the
-engine register, and 250 um of M4 or M5 is about 5 kOhm and 47 fF, which fits
-the budget with repeaters. The buffer macros are clocked early relative to the
-engine register if placed timing needs it. The request path towards the macros
-has about 1,060 ps after clock-to-output and the macro's 50 ps setup.
+each stream (select registered at the read edge) and S:1 in ``fft_ctrl``, 9:1
+in all at three streams. The farthest buffer macro is about 200 um of wire
+from the engine register, and 200 um of M4 or M5 is about 4 kOhm and 38 fF,
+which fits the budget with repeaters. The buffer macros are clocked early
+relative to the engine register if placed timing needs it. The request path
+towards the macros has about 1,060 ps after clock-to-output and the macro's 50
+ps setup.
 
 PHY capture
 -----------
@@ -646,8 +641,8 @@ all streams, or 3.28125 core cycles a sample. A window of 2,048 samples then
 arrives once in 6,720 cycles, which is the symbol period the engine must
 sustain. The engine is busy about 3,740 cycles a symbol (load 520, radix-4
 2,600, readout 612 and the grant), which keeps up with 44% in hand. At the LTE
-rate of four streams at 30.72 Msps with normal prefixes, 56 symbols arrive in
-806,400 cycles and the engine is busy 26% of the time.
+rate of three streams at 30.72 Msps with normal prefixes, 42 symbols arrive in
+806,400 cycles and the engine is busy 19% of the time.
 
 Buffer deadline and scheduler bound
 -----------------------------------
@@ -712,48 +707,76 @@ The testbench prints three figures:
 Floorplan and clocking
 ======================
 
-The data flows from west to east. The core is 320 um by 200 um at four
-streams.
+Outline
+-------
 
-=====================================  ==================================================
-region (core coordinates, um)          contents
-=====================================  ==================================================
-x 0 to 30, y 72.5 to 127.5             PHY against the west edge, centred on the
-                                       middle, with a 5 um cell keep-out ring and a
-                                       routing blockage for signals on M6 and M7
-x 0 to 45 outside the ring             PHY capture, word FIFO, window contexts, link
-                                       control, ring node
-x 45 to 190, north and south rows      stream buffers, six a row flush with the edge,
-                                       in pairs with pins facing a 12 um channel
-x 45 to 190, y 84 to 116               write bus and the read multiplexer trunk to the
-                                       engine
-x 196 to 277, middle                   FFT banks, two on each side, pins facing the
-                                       butterfly datapath between them
-x 282 to 320, north                    weight banks, pins east, set back from the edge
-x 282 to 320, south and middle         equalizer, packing and east output registers
-=====================================  ==================================================
+Utilization counts standard cells, taps and all macros against the core area.
+At three streams the nine buffer macros (16.72 um by 84.0 um) take 12,640 um2,
+the four FFT banks and two weight banks (16.72 um by 42.0 um) 4,213 um2 and
+the PHY (30 um by 55 um) 1,650 um2, together 18,504 um2. The first synthesis
+gave 8,651 um2 of cells, and the taps add about 580 um2, which makes 27,740
+um2. At 52% the core is 53,340 um2, and a width of 1.6 times the height gives
+182.6 um by 292.1 um. Rounded to whole rows (0.54 um) and sites (0.054 um),
+the floorplan stage makes the core 292.032 um by 182.520 um at 52.04%.
 
-Each row of buffer macros is 84 um tall, and the two rows leave a 32 um
-channel for the write bus and read trunk. A pair of macros with its channel is
-45.4 um wide, and three pairs fit the 145 um of the region. All macros have
-their pins on the west edge in R0, and a macro is mirrored where its logic
-lies to the east.
+This outline is provisional. At RTL freeze the same formula is applied to the
+netlist synthesized then, and the outline is fixed. Cells added later by scan
+insertion and repair are not in the figure. The PHY's 5 um cell-free ring (625
+um2 inside the core) is not counted in the utilization.
+
+Regions
+-------
+
+The data flows from west to east. The regions are given in core coordinates
+(um) for three streams, before the macros are moved onto the M4 track grid.
+
+=================================  ======================================================
+region                             contents
+=================================  ======================================================
+x 0 to 30, y 63.7 to 118.7         PHY against the west edge, centred on the middle
+                                   (y 91.3), with a 5 um cell keep-out ring to x 35
+                                   and a routing blockage for signals on M6 and M7
+x 0 to 45 outside the ring         PHY capture, word FIFO, window contexts, link
+                                   control, ring node
+x 45 to 152.6, y 98.5 to 182.5     north row of five buffer macros flush with the edge,
+                                   two pairs (x 45.0 and 73.7, x 90.4 and 119.2) and a
+                                   single macro at x 135.9 with its pins east
+x 45 to 135.9, y 0 to 84           south row of four buffer macros flush with the edge,
+                                   two pairs at the same x as in the north row
+x 45 to 168, y 84 to 98.5          write bus and the read multiplexer trunk to the
+                                   engine
+x 167.9 to 249.3, y 49.0 to 133.5  FFT banks, two stacked on each side with their pins
+                                   facing the 48 um butterfly datapath between them
+                                   (x 184.6 to 232.6)
+x 249.3 to 266.0, y 98.0 to 182.5  weight banks, stacked against the north edge, pins
+                                   east, 26 um from the east edge
+x 249.3 to 292.0, y 0 to 98.0      equalizer, packing and east output registers, which
+                                   also use the column east of the weight banks
+=================================  ======================================================
+
+A pair of buffer macros has its pins facing a 12 um channel between the two,
+which makes the pair 45.4 um wide. The two rows leave a band of 14.5 um for
+the write bus and read trunk, and the buses can also cross the buffer macros
+on M5 to M7, above their obstruction. All macros have their pins on the west
+edge in R0, and a macro is mirrored where its logic lies to the east. The
+north row is mirrored top to bottom so that the address and control pins of
+both rows face the middle band.
+
+Pins and clocks
+---------------
+
 The PHY blocks M1 to M5 with its obstruction and the blockage covers M6
 and M7, which keeps signal wires off it. The east pins run north to south as
 weights, reference signals and equalized data, in the neighbours' pin order.
-The core clock, reset, ring and scan pins are on the north edge, with the core
-clock above the engine. Signal pins are on M4 and M6.
+The core clock, reset, ring and scan pins are on the north edge. Signal pins
+are on M4 and M6.
 
 The floorplan, pin and grid scripts find macros by master and hierarchy and
-compute positions from the outline, and they need no edits for another
-stream count. At five streams the longer row holds eight macros and needs
-182 um in pairs, 37 um more than at four, which the wider outline must
-provide. The count is fixed after the first synthesis, before the outline is
-frozen, so this is settled then. The core clock pin sits above the engine,
-which puts the engine and its bank macros nearest the root of the
-``core_clk`` tree. ``phy_clk`` starts at the PHY's
-``word_clk`` pin on its east edge and serves only the capture and FIFO flops
-beside it. ``ring_clk`` serves the ring node.
+compute positions from the outline and the number of buffer macros. The core
+clock pin sits above the middle of the FFT engine, which puts the engine and
+its bank macros nearest the root of the ``core_clk`` tree. ``phy_clk`` starts
+at the PHY's ``word_clk`` pin on its east edge and serves only the capture and
+FIFO flops beside it. ``ring_clk`` serves the ring node.
 
 
 Power
@@ -766,7 +789,7 @@ M7.
 
 Static IR drop is at most 3% on each rail, 21 mV at 0.70 V, counting 1.5 mW
 for each ``fakeram_256x128``, 1 mW for each ``fakeram_256x64`` and 15 mW for
-the PHY. The macros and PHY add up to 39 mW at four streams, on top of the
+the PHY. The macros and PHY add up to 34.5 mW at three streams, on top of the
 standard cells at the workload's activity. At the PHY's supply pins the limit
 is 1.5%, 10.5 mV. The PHY alone draws about 21 mA. The path from the block's
 supply pins to its stripes must therefore stay below about 0.5 Ohm on each
@@ -783,13 +806,12 @@ none ends on the first stage of a synchronizer. The scan ports are declared in
 the RTL and tied off until scan insertion.
 
 The self-checking testbench is written from this specification and compares
-the east outputs word for word with the reference model. Its runs are the
-following.
+the east outputs word for word with the reference model. It has twelve runs.
 
 =================  ==================================================================
 run                content
 =================  ==================================================================
-workload           four streams at the full word rate with normal and MBSFN subframes,
+workload           every stream at the full word rate with normal and MBSFN subframes,
                    weights for each subframe, measures ``symbol_cycles`` and gives the
                    activity for power
 latency            one active stream, measures ``latency_cycles``
@@ -804,6 +826,13 @@ core_reset         core reset in mid-traffic, accesses in the first cycle after 
 ring_reset         ring reset in mid-frame, a frame in the first cycle after it
 link               PHY disable and loss of lock in mid-traffic, PHY errors
 registers          all registers, reset values, access types, counts and clear
+stalls             ``eq_ready`` held low to build cases S2 to S6 of *Design review*: a
+                   short loss of lock with the enable set, link-down in mid-subframe
+                   and the release of the weight header behind it, the overrun drop
+                   of symbol 13 while symbol 12 waits, weights that arrive during a
+                   readout (fallback bit and held writes), deadline ranking against
+                   the stream order, a wrapped 4-bit frame counter and an overrun at
+                   the second macro on every stream
 =================  ==================================================================
 
 ``signoff`` judges the level ``pasodoble_feq`` with the PHY as a black box. It
@@ -814,6 +843,8 @@ limits. Scripts of the project cover the rest:
 
 * a scan shift simulation through each chain, which also checks that the
   PHY ``enable`` stays low,
+* the macro model test (``make sram-model``), in which the kit's model fails
+  a write over a write and the project's model passes,
 * a four-state simulation in Icarus in which no control output or gated
   control state is unknown after reset,
 * utilization and outline, the PHY position, its keep-out ring and the

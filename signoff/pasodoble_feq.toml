@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
@@ -38,3 +38,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.clock]]
+name = "phy_clk"
+modes = ["shift"]
+period_ns = 8.138

@@ -1,0 +1,53 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+config := signoff/pasodoble_feq.toml
+signoff_cores := 6
+
+.PHONY: all ci function early check-model check-model-fails sram-model model clean
+
+all: ci
+
+# reference model and its vectors
+model:
+	python3 model/gen_cases.py
+
+check-model:
+	python3 model/check_model.py
+
+# the same check on a broken twiddle table must fail
+check-model-fails:
+	if python3 model/check_model.py --break; then echo "check_model passed a broken model"; exit 1; fi
+
+# the project's own macro model against the kit's
+sram-model:
+	sh tests/sram_model/run.sh
+
+# lock, design, bench and mutants on the RTL
+function:
+	signoff run $(config) --only lock,design,bench,mutants -j $(signoff_cores) --out build/signoff/function
+
+-include flow/flow.mk
+
+# constraints and taps on the placed database
+early: $(flow_build)/detail_place.odb
+	signoff run $(config) --early $(flow_build)/detail_place.odb -j $(signoff_cores) --out build/signoff/early
+
+# the checks that every landing runs; the flow runs beside the function checks
+# and stops after placement, where the floorplan check and the early run read it
+ci_steps := function check-model check-model-fails sram-model detail-place early floorplan-check floorplan-check-fails
+
+ci:
+	@mkdir -p build; passed=0; failed=0; \
+	$(MAKE) --no-print-directory function > build/ci-function.log 2>&1 & function_job=$$!; \
+	for step in $(filter-out function,$(ci_steps)); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "== function"; \
+	if wait $$function_job; then passed=$$((passed + 1)); else echo "FAILED: function"; failed=$$((failed + 1)); fi; \
+	cat build/ci-function.log; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,16 @@
+read_db build/flow/repair.odb
+source flow/timing.tcl
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# placed timing
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_worst_slack -max
+report_tns -max
+report_design_area
+
+write_db build/flow/detail_place.odb
+write_def build/flow/detail_place.def

@@ -1,0 +1,101 @@
+STREAMS ?= 3
+
+flow_build := build/flow
+flow_threads := 8
+flow_openroad := openroad -no_init -exit -threads $(flow_threads)
+
+flow_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+flow_views := views/rflink_phy.lef views/rflink_phy_ss.lib views/rflink_phy_ff.lib
+flow_timing := flow/timing.tcl flow/libraries.tcl constraints/func.sdc $(flow_views)
+
+# A stage's key changes only when the content of one of its inputs or
+# settings does, so a stage whose inputs are unchanged is not run again.
+define flow_key
+$(flow_build)/$(1).key: $(2) flow-force
+	@mkdir -p $(flow_build)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.next
+	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
+endef
+
+.PHONY: flow-force
+flow-force:
+
+# synthesis
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command
+# line. DFFHQx4 and DFFLQx4 have no scan twin and are kept out of synthesis.
+flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+flow_orfs := $(flow_build)/orfs
+flow_orfs_out := asap7/pasodoble_feq/base
+
+$(eval $(call flow_key,synth,$(flow_sources) flow/config.mk constraints/func.sdc $(flow_views),STREAMS=$(STREAMS) $(flow_dont_use)))
+
+$(flow_build)/synth.v: $(flow_build)/synth.key
+	rm -rf $(flow_orfs)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(flow_orfs) \
+	  STREAMS=$(STREAMS) DONT_USE_CELLS='$(flow_dont_use)' NUM_CORES=$(flow_threads) synth
+	cp $(flow_orfs)/reports/$(flow_orfs_out)/synth_stat.txt $(flow_build)/synth_stat.txt
+	cp $(flow_orfs)/results/$(flow_orfs_out)/1_2_yosys.v $@
+
+.PHONY: synth
+synth: $(flow_build)/synth.v
+
+# floorplan, grid and scan flops
+$(eval $(call flow_key,floorplan,$(flow_build)/synth.v flow/floorplan.tcl views/rflink_phy.lef))
+$(eval $(call flow_key,grid,$(flow_build)/floorplan.odb flow/grid.tcl))
+$(eval $(call flow_key,scan,$(flow_build)/grid.odb flow/scan.tcl))
+
+$(flow_build)/floorplan.odb: $(flow_build)/floorplan.key
+	$(flow_openroad) -log $(flow_build)/floorplan.log flow/floorplan.tcl
+
+$(flow_build)/grid.odb: $(flow_build)/grid.key
+	$(flow_openroad) -log $(flow_build)/grid.log flow/grid.tcl
+
+$(flow_build)/scan.odb: $(flow_build)/scan.key
+	$(flow_openroad) -log $(flow_build)/scan.log flow/scan.tcl
+
+.PHONY: floorplan grid scan
+floorplan: $(flow_build)/floorplan.odb
+grid: $(flow_build)/grid.odb
+scan: $(flow_build)/scan.odb
+
+# placement
+$(eval $(call flow_key,place,$(flow_build)/scan.odb flow/place.tcl $(flow_timing)))
+$(eval $(call flow_key,repair,$(flow_build)/place.odb flow/repair.tcl $(flow_timing)))
+$(eval $(call flow_key,detail_place,$(flow_build)/repair.odb flow/detail_place.tcl $(flow_timing)))
+
+$(flow_build)/place.odb: $(flow_build)/place.key
+	$(flow_openroad) -log $(flow_build)/place.log flow/place.tcl
+
+$(flow_build)/repair.odb: $(flow_build)/repair.key
+	$(flow_openroad) -log $(flow_build)/repair.log flow/repair.tcl
+
+$(flow_build)/detail_place.odb: $(flow_build)/detail_place.key
+	$(flow_openroad) -log $(flow_build)/detail_place.log flow/detail_place.tcl
+
+.PHONY: place repair detail-place
+place: $(flow_build)/place.odb
+repair: $(flow_build)/repair.odb
+detail-place: $(flow_build)/detail_place.odb
+
+# layout picture
+$(flow_build)/layout.png: $(flow_build)/detail_place.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(flow_build)/detail_place.def $@
+
+doc/layout.png: $(flow_build)/layout.png
+	cp $< $@
+
+.PHONY: layout-picture
+layout-picture: doc/layout.png
+
+# floorplan and scan check, and the same check seen to fail on a spoiled copy
+FLOORPLAN_CHECK_ODB ?= $(flow_build)/detail_place.odb
+
+.PHONY: floorplan-check floorplan-check-fails
+floorplan-check: $(flow_build)/floorplan.odb $(FLOORPLAN_CHECK_ODB)
+	FLOORPLAN_ODB=$(flow_build)/floorplan.odb PLACED_ODB=$(FLOORPLAN_CHECK_ODB) \
+	  $(flow_openroad) flow/check_floorplan.tcl
+
+floorplan-check-fails: $(flow_build)/floorplan.odb $(FLOORPLAN_CHECK_ODB)
+	PLACED_ODB=$(FLOORPLAN_CHECK_ODB) SPOILED_ODB=$(flow_build)/spoiled.odb $(flow_openroad) flow/spoil_floorplan.tcl
+	if FLOORPLAN_ODB=$(flow_build)/floorplan.odb PLACED_ODB=$(flow_build)/spoiled.odb \
+	  $(flow_openroad) flow/check_floorplan.tcl; then echo "the check passed a spoiled floorplan"; exit 1; fi

@@ -1,0 +1,17 @@
+read_db build/flow/place.odb
+source flow/timing.tcl
+estimate_parasitics -placement
+
+# slew, load and fanout
+repair_design
+
+# Setup is repaired with 25 ps to spare, which legalization tends to take
+# back. Hold waits for the clock tree.
+repair_timing -setup -setup_margin 25 -repair_tns 100
+
+report_worst_slack -max
+report_tns -max
+
+# new buffers join the supply nets
+global_connect
+write_db build/flow/repair.odb
