@@ -2,6 +2,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 config := signoff/pasodoble_feq.toml
 signoff_cores := 6
+python := /usr/bin/python3
 
 .PHONY: all ci function early check-model check-model-fails sram-model model clean
 
@@ -9,14 +10,14 @@ all: ci
 
 # reference model and its vectors
 model:
-	python3 model/gen_cases.py
+	$(python) model/gen_cases.py
 
 check-model:
-	python3 model/check_model.py
+	$(python) model/check_model.py
 
 # the same check on a broken twiddle table must fail
 check-model-fails:
-	if python3 model/check_model.py --break; then echo "check_model passed a broken model"; exit 1; fi
+	if $(python) model/check_model.py --break; then echo "check_model passed a broken model"; exit 1; fi
 
 # the project's own macro model against the kit's
 sram-model:

@@ -717,7 +717,8 @@ the PHY (30 um by 55 um) 1,650 um2, together 18,504 um2. The first synthesis
 gave 8,651 um2 of cells, and the taps add about 580 um2, which makes 27,740
 um2. At 52% the core is 53,340 um2, and a width of 1.6 times the height gives
 182.6 um by 292.1 um. Rounded to whole rows (0.54 um) and sites (0.054 um),
-the floorplan stage makes the core 292.032 um by 182.520 um at 52.04%.
+the floorplan stage makes the core 292.032 um by 182.520 um at 52.05% (run
+r02).
 
 This outline is provisional. At RTL freeze the same formula is applied to the
 netlist synthesized then, and the outline is fixed. Cells added later by scan
@@ -738,16 +739,16 @@ x 0 to 30, y 63.7 to 118.7         PHY against the west edge, centred on the mid
                                    and a routing blockage for signals on M6 and M7
 x 0 to 45 outside the ring         PHY capture, word FIFO, window contexts, link
                                    control, ring node
-x 45 to 152.6, y 98.5 to 182.5     north row of five buffer macros flush with the edge,
-                                   two pairs (x 45.0 and 73.7, x 90.4 and 119.2) and a
-                                   single macro at x 135.9 with its pins east
-x 45 to 135.9, y 0 to 84           south row of four buffer macros flush with the edge,
-                                   two pairs at the same x as in the north row
-x 45 to 168, y 84 to 98.5          write bus and the read multiplexer trunk to the
+x 45 to 181.3, y 98.5 to 182.5     north row of six buffer macros (streams 0 and 2)
+                                   flush with the edge, three pairs at x 45.0 and 73.7,
+                                   90.4 and 119.2, 135.9 and 164.6
+x 45 to 152.6, y 0 to 84           south row of three buffer macros (stream 1) flush
+                                   with the edge at x 45.0, 90.4 and 135.9, pins east
+x 45 to 181.3, y 84 to 98.5        write bus and the read multiplexer trunk to the
                                    engine
-x 167.9 to 249.3, y 49.0 to 133.5  FFT banks, two stacked on each side with their pins
-                                   facing the 48 um butterfly datapath between them
-                                   (x 184.6 to 232.6)
+x 181.9 to 249.3, y 49.1 to 133.5  FFT banks, two stacked on each side with their pins
+                                   facing the 34 um butterfly datapath between them
+                                   (x 198.6 to 232.6)
 x 249.3 to 266.0, y 98.0 to 182.5  weight banks, stacked against the north edge, pins
                                    east, 26 um from the east edge
 x 249.3 to 292.0, y 0 to 98.0      equalizer, packing and east output registers, which

@@ -43,3 +43,14 @@ decided something is linked from the first column.
      -
      -
      -
+   * - `r02 <r02_first_placement.rst>`_
+     - b478c83
+     - detailed placement
+     - 3
+     - 75,432
+     - 28,374 (placed, with macros)
+     - +26.95
+     - 0
+     -
+     -
+     -

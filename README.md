@@ -1,0 +1,71 @@
+# Pasodoble-FEQ
+
+Pasodoble-FEQ is the OFDM front end of an LTE handset modem on ASAP7 at
+806.4 MHz. It takes the sample streams of two carriers from the RF-link PHY,
+cuts them into FFT windows that follow each carrier's unicast and MBSFN
+subframe timing, runs a 2,048-point block floating point FFT on one symbol at a
+time and equalizes the 1,200 used subcarriers with per-resource-block weights
+from the channel estimator. Reference-signal bins leave raw on `rs_*` and
+equalized data on `eq_*`. The block is one flat level, `pasodoble_feq`, with
+three streams (`STREAMS` = 3), 15 SRAM macros and the PHY macro `rflink_phy`,
+whose LEF, Liberty and simulation model are part of this repository.
+
+![placed layout](doc/layout.png)
+
+The picture shows the design after detailed placement: the PHY (orange) on the
+west edge with its keep-out ring, the nine stream buffers in a north and a
+south row, the four FFT banks around the butterfly datapath and the two weight
+banks in the north-east.
+
+## Targets and results
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock, setup at SS | 1.240 ns, placed WNS no worse than -62 ps | +26.95 ps, TNS 0 (ideal clocks, placement parasitics) | r02, b478c83 |
+| throughput | one symbol per 6,720 cycles | 3,715 cycles between symbols (`FIGURE symbol_cycles`) | bench, c7ad6f7 |
+| latency without contention | at most 3,800 cycles | 3,727 cycles (`FIGURE latency_cycles`) | bench, c7ad6f7 |
+| size | about 52,000 cells, `STREAMS` nearest | 75,432 cells at 3 streams, 79,489 at 4 | r01, 4d2a7d6 |
+| outline | 1.6:1 at 52% utilization | 292.032 x 182.520 um, 52.05% | r02, b478c83 |
+| PHY | west edge, within 20 um of the middle, 5 um ring | passes the floorplan check | r02, b478c83 |
+| east pins | neighbours' order, M4 and M6 | passes the floorplan check | r02, b478c83 |
+| SLVT share | at most 25% of cells | 16.1% | r02, b478c83 |
+| hold at SS and FF | no violation | not measured (no clock tree yet) | |
+| signal layers | M1 to M7 | set in the flow; not yet routed | |
+| static IR drop | 3% a rail, 1.5% at the PHY's pins | not measured (no routing yet) | |
+| scan | eight chains, balanced within ten flops | flops replaced; chains not stitched | |
+
+The design is not signed off. Only `signoff run signoff/pasodoble_feq.toml`
+ending in SIGNOFF PASS signs it off, and so far only its lock, design, bench
+and mutants checks and the early run on the placed database have been run;
+`runs/runs.rst` lists every run.
+
+## Status
+
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
+`doc/design_review.rst`), the reference model and its vectors, the full RTL,
+the PHY views, the testbench with twelve runs (all pass), constraints for both
+modes, and the flow through detailed placement with its floorplan check.
+
+Open: clock trees, scan stitching, routing, GDS, the full sign-off run and the
+project's own scripts that depend on them (scan shift simulation, four-state
+reset simulation, IR drop at the PHY's pins), and coverage. Two mutants of the last draw survive (stream-buffer macro enable stuck at 1,
+clock-gate test enable stuck at 1). Both change only power, so no port shows
+them; they stay listed.
+
+## Use
+
+The tools are those of the machine: OpenROAD and OpenROAD-flow-scripts
+(`$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy,
+and the installed sign-off command `signoff`, which judges the design.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: the checks that every landing runs (about 20 minutes) |
+| `make function` | `signoff run --only lock,design,bench,mutants` |
+| `make detail-place` | the flow from synthesis through detailed placement |
+| `make early` | `signoff run --early` on the placed database |
+| `make floorplan-check` | the floorplan and scan targets on the placed database |
+| `make model` | regenerates `tests/cases` from the reference model |
+| `make check-model`, `make sram-model` | the model's self-check and the SRAM model test |
+
+`build/` holds every result and is not committed.
