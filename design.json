@@ -23,7 +23,6 @@
     "rtl/ring_node.sv",
     "rtl/rst_sync.sv",
     "rtl/sched.sv",
-    "rtl/skid_fifo.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",
     "rtl/stream_buf.sv",

@@ -11,30 +11,45 @@ module east_skid (
   input  logic        port_ready
 );
 
+  logic [64:0] entry [2];
   logic        valid_q;
+  logic        wr_ptr;
+  logic        rd_ptr;
+  logic [1:0]  count;
+  logic [1:0]  count_next;
   logic        load;
   logic        skid_write;
   logic        skid_read;
-  logic        skid_valid;
-  logic [64:0] skid_head;
 
   // port ready drives the load enable directly, and words pushed while it is low wait in the entries
   assign load = !valid_q || port_ready;
-  assign skid_read = load && skid_valid;
-  assign skid_write = push && (skid_valid || !load);
+  assign skid_read = load && count != 2'd0;
+  assign skid_write = push && (count != 2'd0 || !load);
+  assign count_next = count + 2'(skid_write) - 2'(skid_read);
 
-  skid_fifo #(
-    .WIDTH (65)
-  ) u_entries (
-    .clk        (clk),
-    .rst        (rst),
-    .push       (skid_write),
-    .push_data  ({push_last, push_data}),
-    .pop        (skid_read),
-    .head_valid (skid_valid),
-    .head_data  (skid_head),
-    .space      (space)
-  );
+  always_ff @(posedge clk) begin
+    if (skid_write) begin
+      entry[wr_ptr] <= {push_last, push_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_ptr <= 1'b0;
+      rd_ptr <= 1'b0;
+      count <= '0;
+      space <= 1'b0;
+    end else begin
+      if (skid_write) begin
+        wr_ptr <= !wr_ptr;
+      end
+      if (skid_read) begin
+        rd_ptr <= !rd_ptr;
+      end
+      count <= count_next;
+      space <= (count_next != 2'd2);
+    end
+  end
 
   // port register, with valid dropped at once by a reset
   assign port_valid = valid_q && !rst;
@@ -45,14 +60,16 @@ module east_skid (
       port_last <= 1'b0;
     end else if (load) begin
       valid_q <= skid_read || push;
-      port_last <= skid_read ? skid_head[64] : push_last;
+      port_last <= skid_read ? entry[rd_ptr][64] : push_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      port_data <= skid_read ? skid_head[63:0] : push_data;
+      port_data <= skid_read ? entry[rd_ptr][63:0] : push_data;
     end
   end
+
+  no_overrun: assert property (@(posedge clk) disable iff (rst) !(skid_write && count == 2'd2 && !skid_read));
 
 endmodule

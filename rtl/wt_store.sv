@@ -33,6 +33,11 @@ module wt_store
   localparam logic [1:0] DROP_SET = 2'd2;
 
   // input skid, written straight from the port
+  logic [64:0] entry [2];
+  logic        wr_ptr;
+  logic        rd_ptr;
+  logic [1:0]  count;
+  logic [1:0]  count_next;
   logic        take;
   logic        pop;
   logic        head_valid;
@@ -43,19 +48,33 @@ module wt_store
   // a reset that starts mid-cycle must not take a word, so ready drops with it
   assign wt_ready = ready_q && !rst;
   assign take = wt_valid && wt_ready;
+  assign count_next = count + 2'(take) - 2'(pop);
+  assign head_valid = (count != 2'd0);
+  assign {head_last, head} = entry[rd_ptr];
 
-  skid_fifo #(
-    .WIDTH (65)
-  ) u_input (
-    .clk        (clk),
-    .rst        (rst),
-    .push       (take),
-    .push_data  ({wt_last, wt_data}),
-    .pop        (pop),
-    .head_valid (head_valid),
-    .head_data  ({head_last, head}),
-    .space      (ready_q)
-  );
+  always_ff @(posedge clk) begin
+    if (take) begin
+      entry[wr_ptr] <= {wt_last, wt_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_ptr <= 1'b0;
+      rd_ptr <= 1'b0;
+      count <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      if (take) begin
+        wr_ptr <= !wr_ptr;
+      end
+      if (pop) begin
+        rd_ptr <= !rd_ptr;
+      end
+      count <= count_next;
+      ready_q <= (count_next != 2'd2);
+    end
+  end
 
   // held subframe per stream and bank, indexed by stream * 2 + bank
   logic [3:0]           held_subframe [2*STREAMS];
