@@ -61,7 +61,7 @@ if {[llength $fft_banks] != 4 || [llength $weight_banks] != 2 || [llength $buffe
 }
 puts "macros: [llength $buffers] stream buffers, 4 FFT banks, 2 weight banks"
 
-# The gates that a buffer's read data reach, each with its depth, through the
+# the gates that a buffer's read data reach, each with its depth, through the
 # read multiplexer towards the engine register.
 proc read_cone {name levels} {
   set reached {}
@@ -104,9 +104,9 @@ proc meeting_depth {first second} {
   return $depth
 }
 
-# Buffers whose read data meet first share a unit, so that the multiplexer
-# gates between them sit in the unit's channel. Synthesis decides how the
-# multiplexer is built, so the groups are found in the netlist. A group holds
+# buffers whose read data meet first share a unit, so that the multiplexer
+# gates between them sit in the unit's channel. synthesis decides how the
+# multiplexer is built, so the groups are found in the netlist. a group holds
 # one buffer for each stream, up to the four slots of a unit.
 set streams [expr {[llength $buffers] / 3}]
 set per_unit [expr {min($streams, 4)}]
@@ -139,7 +139,7 @@ set buffers $ordered
 
 set core_margin 2.16
 
-# place_macro moves each SRAM onto the M4 track grid, mirrored ones too. Macros
+# place_macro moves each SRAM onto the M4 track grid, mirrored ones too. macros
 # flush with the north edge are asked for half a track lower, so that the move
 # keeps them inside the core.
 set north_edge_offset 0.024
@@ -154,13 +154,13 @@ set bank_height 42.0
 set phy_width 30.0
 set phy_height 55.0
 
-# The PHY halo keeps rows, and so cells and taps, 5 um away from it.
+# the PHY halo keeps rows, and so cells and taps, 5 um away from it.
 set keepout 5.0
 set phy [$block findInst u_phy]
 set ring [expr {round($keepout * $dbu)}]
 odb::dbBox_create $phy $ring $ring $ring $ring
 
-# Taps count towards the utilization but exist only once rows are cut, so
+# taps count towards the utilization but exist only once rows are cut, so
 # the core is sized twice, the second time with the tap density of the first.
 set target 0.52
 set aspect 1.6
@@ -189,9 +189,9 @@ foreach pass {first second} {
   $phy setLocation [expr {round($core_margin * $dbu)}] [expr {round($phy_y * $dbu)}]
   $phy setPlacementStatus FIRM
 
-  # Stream buffers stand in units of up to four slots, two in the north row
+  # stream buffers stand in units of up to four slots, two in the north row
   # and two in the south row, flush with the edges, with their pins facing the
-  # unit's channel. The north row is mirrored so that the address and control
+  # unit's channel. the north row is mirrored so that the address and control
   # pins of both rows face the middle band.
   set channel 12.0
   set west_logic 10.0
@@ -210,8 +210,8 @@ foreach pass {first second} {
     incr index
   }
 
-  # Weight banks at the north of the east region, pins east, set back from the
-  # edge for the east pins and their registers. The FFT banks stand west of
+  # weight banks at the north of the east region, pins east, set back from the
+  # edge for the east pins and their registers. the FFT banks stand west of
   # them, two on each side of the butterfly datapath, pins facing it.
   set east_margin 26.0
   set datapath_width 34.0
@@ -257,8 +257,8 @@ create_blockage -region [list $phy_x0 [expr {$phy_y0 - $keepout}] [expr {$phy_x1
 # signal layers
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Pins sit on M4 and M6 only, alternating so that neighbours are on different
-# layers. On the north edge they run across their layer's direction to reach
+# pins sit on M4 and M6 only, alternating so that neighbours are on different
+# layers. on the north edge they run across their layer's direction to reach
 # the edge.
 set pin_layers {M4 M6}
 set pin_widths {0.024 0.032}

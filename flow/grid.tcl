@@ -39,8 +39,8 @@ add_pdn_connect -grid phy -layers {M7 M8}
 
 pdngen
 
-# Signal wires must not cross the PHY. Its LEF blocks M1 to M5, and M6 and M7
-# are blocked here for signals only. The blockage goes in after pdngen, which
+# signal wires must not cross the PHY. its LEF blocks M1 to M5, and M6 and M7
+# are blocked here for signals only. the blockage goes in after pdngen, which
 # keeps its own straps out of any routing blockage.
 set phy_box [[[ord::get_db_block] findInst u_phy] getBBox]
 foreach layer {M6 M7} {

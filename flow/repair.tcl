@@ -5,8 +5,8 @@ estimate_parasitics -placement
 # slew, load and fanout
 repair_design
 
-# Setup is repaired with 25 ps to spare, which legalization tends to take
-# back. Hold waits for the clock tree.
+# setup is repaired with 25 ps to spare, which legalization tends to take
+# back. hold waits for the clock tree.
 repair_timing -setup -setup_margin 25 -repair_tns 100
 
 report_worst_slack -max

@@ -26,7 +26,7 @@ proc flops_fed_by {net depth} {
   return $found
 }
 
-# Synchronizer and reset synchronizer stages stay plain flops. A first stage
+# synchronizer and reset synchronizer stages stay plain flops. a first stage
 # keeps its register name through synthesis, and its second stage is the flop
 # that it feeds through the synchronous clear.
 set plain {}
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every other flop becomes its scan twin, with its enable on scan_en. The twin
+# every other flop becomes its scan twin, with its enable on scan_en. the twin
 # has two more pins, so the flop is created anew under its own name.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set plain_names [lsort -unique [lmap inst $plain {$inst getName}]]

@@ -54,7 +54,7 @@ module cfg_regs #(
   localparam logic [31:0] ID_VALUE = 32'h5046_0000 | 32'(STREAMS);
 
   // request handshake
-  // the handshake flops keep their state through a core reset. An access that
+  // the handshake flops keep their state through a core reset. an access that
   // meets a core reset is then performed exactly once, before the reset or
   // after it, and its held read data never changes while the ring samples it.
   logic request;

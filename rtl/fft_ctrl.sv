@@ -30,9 +30,9 @@ module fft_ctrl #(
 
   import feq_pkg::*;
 
-  // The first radix-4 read follows the last load write by one cycle. A radix-4 pass
+  // the first radix-4 read follows the last load write by one cycle. a radix-4 pass
   // lasts 516 cycles, so its first index set is read one cycle before the pass before
-  // writes its last set. The two sets share no word, and the first set takes its shift
+  // writes its last set. the two sets share no word, and the first set takes its shift
   // from the finished peak as it enters the permute registers.
   localparam int LOAD_STEPS = 519;
   localparam int PASS_STEPS = 516;
@@ -281,7 +281,7 @@ module fft_ctrl #(
     assign {rotated_b[k], rotated_a[k]} = bank_read_data[2'(rotation_returned + 2'(k))];
   end
 
-  // The a half goes to the butterfly and the b half waits a cycle behind it. A radix-2
+  // the a half goes to the butterfly and the b half waits a cycle behind it. a radix-2
   // load puts its pairs where the butterfly takes x0 and x2 of a radix-4 set.
   always_ff @(posedge engine_clk) begin
     if (read_returned || eq_returned) begin
@@ -326,7 +326,7 @@ module fft_ctrl #(
   end
 
   // twiddle exponents, two per half in the load pass and three per index set after it
-  // The load pass looks up W^(2s - 2) and W^(2s - 1) in step s, which lines them up with
+  // the load pass looks up W^(2s - 2) and W^(2s - 1) in step s, which lines them up with
   // the half that reaches the multipliers three cycles later.
   assign load_exponent = step[8:0] - 9'd1;
 

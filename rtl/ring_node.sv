@@ -178,7 +178,7 @@ module ring_node #(
   end
 
   // ring output
-  // a frame that arrives while the node sends its response is dropped. The
+  // a frame that arrives while the node sends its response is dropped. the
   // master keeps one frame outstanding, so this happens only on a protocol
   // error.
   always_ff @(posedge clk) begin

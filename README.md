@@ -60,7 +60,7 @@ and the installed sign-off command `signoff`, which judges the design.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the checks that every landing runs (about 20 minutes) |
+| `make ci` | the test command: the checks that every landing runs (about 14 minutes on 15 cores) |
 | `make function` | `signoff run --only lock,design,bench,mutants` |
 | `make detail-place` | the flow from synthesis through detailed placement |
 | `make early` | `signoff run --early` on the placed database |
