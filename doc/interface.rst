@@ -6,9 +6,11 @@ The top is ``pasodoble_feq #(parameter int STREAMS = 3)``, with ``STREAMS``
 from 3 to 5. Core-domain ports are sampled and driven on the rising edge of
 ``core_clk``. On the valid/ready ports a word is transferred at a rising
 edge at which ``valid`` and ``ready`` are both high. Once ``valid`` is high,
-the word and ``last`` hold until the transfer. All outputs come from flops,
-and drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 5 fF. All signal
-pins are on M4 and M6.
+the word and ``last`` hold until the transfer. All outputs come from flops.
+``wt_ready``, ``rs_valid`` and ``eq_valid`` also pass one gate with the
+synchronized core reset, so that they fall as soon as ``core_rst_n`` is
+asserted. Drivers are taken as ``BUFx4_ASAP7_75t_R`` and loads as 5 fF. All
+signal pins are on M4 and M6.
 
 
 Ports
