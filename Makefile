@@ -4,7 +4,7 @@ config := signoff/pasodoble_feq.toml
 signoff_cores := 6
 python := /usr/bin/python3
 
-.PHONY: all ci function early check-model check-model-fails sram-model model clean
+.PHONY: all ci function early check-model check-model-fails sram-model four-state four-state-fails model clean
 
 all: ci
 
@@ -23,9 +23,17 @@ check-model-fails:
 sram-model:
 	sh tests/sram_model/run.sh
 
-# lock, design, bench and mutants on the RTL
+# lock, design, bench, coverage and mutants on the RTL
 function:
-	signoff run $(config) --only lock,design,bench,mutants -j $(signoff_cores) --out build/signoff/function
+	signoff run $(config) --only lock,design,bench,coverage,mutants -j $(signoff_cores) --out build/signoff/function
+
+# no control output or gated control bit unknown after reset, and the same
+# check failing on a clock gate without the reset in its enable
+four-state:
+	sh tests/four_state/run.sh
+
+four-state-fails:
+	sh tests/four_state/run.sh --bad
 
 -include flow/flow.mk
 
@@ -35,7 +43,7 @@ early: $(flow_build)/detail_place.odb
 
 # the checks that every landing runs; the flow runs beside the function checks
 # and stops after placement, where the floorplan check and the early run read it
-ci_steps := function check-model check-model-fails sram-model detail-place early floorplan-check floorplan-check-fails
+ci_steps := function check-model check-model-fails sram-model four-state four-state-fails detail-place early floorplan-check floorplan-check-fails
 
 ci:
 	@mkdir -p build; passed=0; failed=0; \
