@@ -44,8 +44,8 @@ of the flow and does not exist yet.
        reset. From all ones eleven words then leave before the first header.
      - high
      - reset ORed into every gate enable, reset held 8 cycles
-     - core_reset, with the four-state simulation and sign-off gatesim
-       (planned)
+     - core_reset, the four-state simulation (``make four-state``), and
+       sign-off gatesim (planned)
    * - R5
      - A PHY disable with the FIFO empty at pointer 8 (Gray 1100) zeroes the
        write pointer only. The read side sees eight stale words and the

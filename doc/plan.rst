@@ -846,8 +846,9 @@ limits. Scripts of the project cover the rest:
   PHY ``enable`` stays low,
 * the macro model test (``make sram-model``), in which the kit's model fails
   a write over a write and the project's model passes,
-* a four-state simulation in Icarus in which no control output or gated
-  control state is unknown after reset,
+* a four-state simulation in Icarus (``make four-state``) in which no
+  control output or gated control state is unknown after reset; with a clock
+  gate whose enable lacks the reset it must fail (``make four-state-fails``),
 * utilization and outline, the PHY position, its keep-out ring and the
   absence of signal wires over it,
 * east pin order, pin layers, macro orientation, chain count and balance,

@@ -35,8 +35,9 @@ banks in the north-east.
 | scan | eight chains, balanced within ten flops | flops replaced; chains not stitched | |
 
 The design is not signed off. Only `signoff run signoff/pasodoble_feq.toml`
-ending in SIGNOFF PASS signs it off, and so far only its lock, design, bench
-and mutants checks and the early run on the placed database have been run;
+ending in SIGNOFF PASS signs it off, and so far only its lock, design, bench,
+coverage and mutants checks and the early run on the placed database have been
+run;
 `runs/runs.rst` lists every run.
 
 ## Status
@@ -46,9 +47,12 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
 the PHY views, the testbench with twelve runs (all pass), constraints for both
 modes, and the flow through detailed placement with its floorplan check.
 
+The four-state reset simulation (`make four-state`) passes, and coverage by
+the bench is 99.5% of lines and 98.5% of branches (commit dc787da).
+
 Open: clock trees, scan stitching, routing, GDS, the full sign-off run and the
-project's own scripts that depend on them (scan shift simulation, four-state
-reset simulation, IR drop at the PHY's pins), and coverage. Two mutants of the last draw survive (stream-buffer macro enable stuck at 1,
+project's own scripts that depend on them (scan shift simulation, IR drop at
+the PHY's pins). Two mutants of the last draw survive (stream-buffer macro enable stuck at 1,
 clock-gate test enable stuck at 1). Both change only power, so no port shows
 them; they stay listed.
 
@@ -61,11 +65,11 @@ and the installed sign-off command `signoff`, which judges the design.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: the checks that every landing runs (about 14 minutes on 15 cores) |
-| `make function` | `signoff run --only lock,design,bench,mutants` |
+| `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make detail-place` | the flow from synthesis through detailed placement |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | the floorplan and scan targets on the placed database |
 | `make model` | regenerates `tests/cases` from the reference model |
-| `make check-model`, `make sram-model` | the model's self-check and the SRAM model test |
+| `make check-model`, `make sram-model`, `make four-state` | the model's self-check, the SRAM model test and the four-state reset simulation |
 
 `build/` holds every result and is not committed.
