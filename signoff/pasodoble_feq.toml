@@ -49,3 +49,35 @@ output_ns = [0.0, 4.0]
 name = "phy_clk"
 modes = ["shift"]
 period_ns = 8.138
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_phy.lock", "u_phy.err"]
+reason = "the PHY's lock and error flags are asynchronous outputs of the macro"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.access_req", "u_cfg.access_ack", "u_cfg.access_ready"]
+reason = "four-phase request and acknowledge between the ring node and the register file, and the register file's reset state as the ring node sees it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_phy_rx.write_gray", "u_phy_rx.u_phy_rst.rst"]
+gated_by = ["u_link.link_up"]
+reason = "the word FIFO's Gray-coded write pointer, cleared while the link is down, and the PHY domain's reset state as the core sees it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_phy_rx.entry"]
+reason = "a FIFO word is read only once the synchronized write pointer shows it written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_index", "u_ring.access_wdata", "u_ring.access_write", "u_cfg.access_rdata"]
+reason = "request fields hold while the synchronized request is high, and read data while the synchronized acknowledge is"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "u_cfg.phy_enable", "u_link.link_rst_req"]
+modes = ["func"]
+reason = "each reset asserts asynchronously at its reset synchronizer and is released there on the domain clock"
