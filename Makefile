@@ -4,7 +4,7 @@ config := signoff/pasodoble_feq.toml
 signoff_cores := 6
 python := /usr/bin/python3
 
-.PHONY: all ci function early check-model check-model-fails sram-model four-state four-state-fails model clean
+.PHONY: all ci signoff function early check-model check-model-fails sram-model four-state four-state-fails model clean
 
 all: ci
 
@@ -57,6 +57,12 @@ ci:
 	cat build/ci-function.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# every result from a clean checkout to GDS, the whole sign-off and the own scripts
+signoff: gds
+	signoff run $(config) -j $(signoff_cores)
+	$(MAKE) --no-print-directory check-model sram-model four-state
+	FLOORPLAN_CHECK_ODB=$(flow_build)/final.odb $(MAKE) --no-print-directory floorplan-check
 
 clean:
 	rm -rf build/*

@@ -167,7 +167,7 @@ foreach pin $east {
 judge east_thirds [expr {[llength $misplaced] == 0}] "[llength $misplaced] east pins outside their third (wt north, rs middle, eq south) [lrange $misplaced 0 3]"
 
 # SRAM pins towards their logic
-# On each read-data net, the cell nearest to the SRAM pin must lie on the side
+# on each read-data net, the cell nearest to the SRAM pin must lie on the side
 # of the macro that carries its pins.
 proc centre_x {box} {
   return [expr {([$box xMin] + [$box xMax]) / 2.0}]
@@ -286,7 +286,8 @@ foreach bterm [$block getBTerms] {
 if {$tied > 0} {
   puts [format "%-10s %-22s %s" "NOT JUDGED" scan_chains "$tied scan outputs are still tied off, so the chains are not stitched yet"]
 } else {
-  # the next flop of a chain, or the scan output where it ends, through chain buffers
+  # the next flop of a chain, or the scan output where it ends, through chain
+  # buffers, hold buffers and lockup latches
   proc chain_step {net depth} {
     foreach load [$net getITerms] {
       if {[[$load getMTerm] getName] eq "SI"} {
@@ -300,7 +301,7 @@ if {$tied > 0} {
     }
     foreach load [$net getITerms] {
       set cell [$load getInst]
-      if {$depth > 0 && [$load isInputSignal] && [regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      if {$depth > 0 && [$load isInputSignal] && [regexp {^(BUF|INV|HB|DLL)} [[$cell getMaster] getName]]} {
         foreach output [$cell getITerms] {
           if {[$output isOutputSignal]} {
             set step [chain_step [$output getNet] [expr {$depth - 1}]]
@@ -321,10 +322,10 @@ if {$tied > 0} {
       continue
     }
     set length 0
-    set step [chain_step [$bterm getNet] 4]
+    set step [chain_step [$bterm getNet] 12]
     while {[lindex $step 0] eq "flop" && $length < 100000} {
       incr length
-      set step [chain_step [[[lindex $step 1] findITerm QN] getNet] 4]
+      set step [chain_step [[[lindex $step 1] findITerm QN] getNet] 12]
     }
     if {[lindex $step 0] ne "end"} {
       lappend broken [$bterm getName]

@@ -99,3 +99,55 @@ floorplan-check-fails: $(flow_build)/floorplan.odb $(FLOORPLAN_CHECK_ODB)
 	PLACED_ODB=$(FLOORPLAN_CHECK_ODB) SPOILED_ODB=$(flow_build)/spoiled.odb $(flow_openroad) flow/spoil_floorplan.tcl
 	if FLOORPLAN_ODB=$(flow_build)/floorplan.odb PLACED_ODB=$(flow_build)/spoiled.odb \
 	  $(flow_openroad) flow/check_floorplan.tcl; then echo "the check passed a spoiled floorplan"; exit 1; fi
+
+# scan chains, clock trees and their repair
+$(eval $(call flow_key,stitch,$(flow_build)/detail_place.odb flow/stitch.tcl $(flow_timing)))
+$(eval $(call flow_key,cts,$(flow_build)/stitch.odb flow/cts.tcl $(flow_timing)))
+$(eval $(call flow_key,cts_repair,$(flow_build)/cts.odb flow/cts_repair.tcl flow/clock_report.tcl $(flow_timing)))
+$(eval $(call flow_key,shift_repair,$(flow_build)/cts_repair.odb flow/shift_repair.tcl flow/clock_report.tcl flow/libraries.tcl constraints/shift.sdc))
+
+$(flow_build)/stitch.odb: $(flow_build)/stitch.key
+	$(flow_openroad) -log $(flow_build)/stitch.log flow/stitch.tcl
+
+$(flow_build)/cts.odb: $(flow_build)/cts.key
+	$(flow_openroad) -log $(flow_build)/cts.log flow/cts.tcl
+
+$(flow_build)/cts_repair.odb: $(flow_build)/cts_repair.key
+	$(flow_openroad) -log $(flow_build)/cts_repair.log flow/cts_repair.tcl
+
+$(flow_build)/shift_repair.odb: $(flow_build)/shift_repair.key
+	$(flow_openroad) -log $(flow_build)/shift_repair.log flow/shift_repair.tcl
+
+.PHONY: stitch cts cts-repair shift-repair
+stitch: $(flow_build)/stitch.odb
+cts: $(flow_build)/cts.odb
+cts-repair: $(flow_build)/cts_repair.odb
+shift-repair: $(flow_build)/shift_repair.odb
+
+# routing
+$(eval $(call flow_key,global_route,$(flow_build)/shift_repair.odb flow/global_route.tcl flow/clock_report.tcl $(flow_timing)))
+$(eval $(call flow_key,detail_route,$(flow_build)/global_route.odb flow/detail_route.tcl))
+
+$(flow_build)/global_route.odb: $(flow_build)/global_route.key
+	$(flow_openroad) -log $(flow_build)/global_route.log flow/global_route.tcl
+
+$(flow_build)/detail_route.odb: $(flow_build)/detail_route.key
+	$(flow_openroad) -log $(flow_build)/detail_route.log flow/detail_route.tcl
+
+.PHONY: global-route detail-route
+global-route: $(flow_build)/global_route.odb
+detail-route: $(flow_build)/detail_route.odb
+
+# fill, final database and GDS
+# The PHY and the SRAMs have no layout of their own and stay black boxes.
+$(eval $(call flow_key,finish,$(flow_build)/detail_route.odb flow/finish.tcl flow/clock_report.tcl $(flow_timing)))
+
+$(flow_build)/final.odb: $(flow_build)/finish.key
+	$(flow_openroad) -log $(flow_build)/finish.log flow/finish.tcl
+
+$(flow_build)/final.gds: $(flow_build)/final.odb flow/gds.py views/rflink_phy.lef
+	$(PYTHON_EXE) flow/gds.py pasodoble_feq $(flow_build)/final.def $@
+
+.PHONY: finish gds
+finish: $(flow_build)/final.odb
+gds: $(flow_build)/final.gds

@@ -54,3 +54,14 @@ decided something is linked from the first column.
      -
      -
      -
+   * - `r03 <r03_first_clock_tree.rst>`_
+     - b478c83
+     - global route (detailed route stopped)
+     - 3
+     - 75,432
+     - 28,884 (after the tree, with macros)
+     - -15.92
+     - -0.056
+     - -20.91
+     - 0
+     -

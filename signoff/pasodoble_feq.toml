@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -81,3 +81,8 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n", "u_cfg.phy_enable", "u_link.link_rst_req"]
 modes = ["func"]
 reason = "each reset asserts asynchronously at its reset synchronizer and is released there on the domain clock"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0", "scan_lockup_1"]
+reason = "lockup latches where chains 0 and 1 pass from the PHY and ring flops to the core flops"

@@ -1,0 +1,160 @@
+read_db build/flow/stitch.odb
+source flow/timing.tcl
+
+set block [ord::get_db_block]
+
+# the platform estimates clock wires at 51 ohm/um, nearly three times what
+# M5 has, and the tree would be built for wires that are not there.
+set_wire_rc -clock -layer M5
+
+# the tree builder would put the SRAMs on a tree of their own and clock them
+# far from their registers, so their clock pins leave the tree for now.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram_* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clocks $inst [$pin getNet]
+    $pin disconnect
+  }
+}
+
+# The test clock multiplexers take core_clk for shift. The tree builder
+# takes their test inputs for sinks and delays them to the registers'
+# insertion delay, which would put the PHY and ring trees that far again
+# behind the core registers in shift. The inputs leave the tree for now.
+set test_muxes {}
+foreach inst [$block getInsts] {
+  if {[string match *_clk_mux.u_mux [$inst getName]]} {
+    set pin [$inst findITerm B1]
+    lappend test_muxes $inst [$pin getNet]
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# nets of a tree below its root with their depth in buffers, through the
+# clock buffers
+proc tree_nets {root} {
+  set nets [list [list $root 0]]
+  set found {}
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net depth
+    set nets [lrange $nets 1 end]
+    lappend found [list $net $depth]
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {[$load isInputSignal] && [string match BUF* [[$cell getMaster] getName]]} {
+        lappend nets [list [[$cell findITerm Y] getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc is_leaf {net} {
+  foreach load [$net getITerms] {
+    if {[[[$load getInst] getMaster] isSequential]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc distance {inst pin} {
+  lassign [$inst getLocation] x y
+  set box [$pin getBBox]
+  return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+}
+
+# a new clock buffer beside another, fed from the same net
+proc clock_buffer_beside {neighbour name} {
+  set buffer [odb::dbInst_create $::block [$neighbour getMaster] clkbuf_$name]
+  $buffer setLocation {*}[$neighbour getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$neighbour findITerm A] getNet]
+  set net [odb::dbNet_create $::block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+proc plain_name {inst} {
+  return [string map {. _ \\ {} [ _ ] {}} [$inst getName]]
+}
+
+# an SRAM clock pin loads as much as 25 flops. each SRAM gets a buffer of
+# its own beside the leaf buffer of its tree nearest to its clock pin, fed
+# from the same net, which puts it at the insertion delay of the registers
+# around it.
+foreach {inst root} $sram_clocks {
+  set pin [$inst findITerm clk]
+  set nearest ""
+  set best inf
+  foreach entry [tree_nets $root] {
+    set net [lindex $entry 0]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![is_leaf $net]} {
+      continue
+    }
+    set here [distance [$driver getInst] $pin]
+    if {$here < $best} {
+      set best $here
+      set nearest [$driver getInst]
+    }
+  }
+  $pin connect [clock_buffer_beside $nearest sram_[plain_name $inst]]
+  puts [format "%s clock beside %s, %.1f um from its pin" [$inst getName] [$nearest getName] [expr {$best / [$block getDbUnitsPerMicron]}]]
+}
+
+# The test input of each multiplexer is fed from the core tree at the depth
+# that puts the registers behind it at the core registers' depth, counting
+# the new buffer and the multiplexer as one level each.
+foreach {mux root} $test_muxes {
+  set levels 0
+  foreach entry [tree_nets [[$mux findITerm Y] getNet]] {
+    if {[is_leaf [lindex $entry 0]]} {
+      set levels [expr {max($levels, [lindex $entry 1])}]
+    }
+  }
+  set core_depths {}
+  set core_nets [tree_nets $root]
+  foreach entry $core_nets {
+    if {[is_leaf [lindex $entry 0]]} {
+      dict incr core_depths [lindex $entry 1]
+    }
+  }
+  set core_depth [lindex [lsort -integer -stride 2 -index 1 -decreasing $core_depths] 0]
+  set wanted [expr {max(0, $core_depth - $levels - 2)}]
+  set pin [$mux findITerm B1]
+  set nearest ""
+  set best inf
+  foreach entry $core_nets {
+    lassign $entry net depth
+    set driver [$net getFirstOutput]
+    if {$depth != $wanted || $driver eq "NULL"} {
+      continue
+    }
+    set here [distance [$driver getInst] $pin]
+    if {$here < $best} {
+      set best $here
+      set nearest [$driver getInst]
+    }
+  }
+  $pin connect [clock_buffer_beside $nearest test_[plain_name $mux]]
+  puts [format "%s test input at depth %d of core_clk (%d levels behind it, core registers at %d), beside %s, %.1f um away" \
+    [$mux getName] [expr {$wanted + 1}] $levels $core_depth [$nearest getName] [expr {$best / [$block getDbUnitsPerMicron]}]]
+}
+global_connect
+
+detailed_placement
+check_placement -verbose
+
+# tree figures with the ideal constraints still read
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+write_db build/flow/cts.odb

@@ -29,10 +29,10 @@ banks in the north-east.
 | PHY | west edge, within 20 um of the middle, 5 um ring | passes the floorplan check | r02, b478c83 |
 | east pins | neighbours' order, M4 and M6 | passes the floorplan check | r02, b478c83 |
 | SLVT share | at most 25% of cells | 16.1% | r02, b478c83 |
-| hold at SS and FF | no violation | not measured (no clock tree yet) | |
+| hold at SS and FF | no violation | -20.91 ps at FF after global route | r03, b478c83 |
 | signal layers | M1 to M7 | set in the flow; not yet routed | |
 | static IR drop | 3% a rail, 1.5% at the PHY's pins | not measured (no routing yet) | |
-| scan | eight chains, balanced within ten flops | flops replaced; chains not stitched | |
+| scan | eight chains, balanced within ten flops | 8 chains of 786 to 787 flops | r03, b478c83 |
 
 The design is not signed off. Only `signoff run signoff/pasodoble_feq.toml`
 ending in SIGNOFF PASS signs it off, and so far only its lock, design, bench,
@@ -50,7 +50,14 @@ modes, and the flow through detailed placement with its floorplan check.
 The four-state reset simulation (`make four-state`) passes, and coverage by
 the bench is 99.5% of lines and 98.5% of branches (commit dc787da).
 
-Open: clock trees, scan stitching, routing, GDS, the full sign-off run and the
+The first pass past placement (runs/r03) stitched eight chains of 786 and 787
+flops, built the clock trees (port registers within 15.8 ps at SS) and routed
+globally with no overflow, at -15.92 ps setup and -20.91 ps hold after repair.
+Its detailed route stopped at the router's connectivity check, and pins are
+now moved onto the routing grid before it; no routed database or GDS exists
+yet.
+
+Open: detailed routing, GDS, the full sign-off run (`make signoff`) and the
 project's own scripts that depend on them (scan shift simulation, IR drop at
 the PHY's pins). Two mutants of the last draw survive (stream-buffer macro enable stuck at 1,
 clock-gate test enable stuck at 1). Both change only power, so no port shows
@@ -67,6 +74,8 @@ and the installed sign-off command `signoff`, which judges the design.
 | `make ci` | the test command: the checks that every landing runs (about 14 minutes on 15 cores) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make detail-place` | the flow from synthesis through detailed placement |
+| `make gds` | the flow on to scan chains, clock trees, routing, fill and GDS |
+| `make signoff` | every result from a clean checkout, the whole sign-off and the own scripts |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | the floorplan and scan targets on the placed database |
 | `make model` | regenerates `tests/cases` from the reference model |
