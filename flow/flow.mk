@@ -103,8 +103,8 @@ floorplan-check-fails: $(flow_build)/floorplan.odb $(FLOORPLAN_CHECK_ODB)
 # scan chains, clock trees and their repair
 $(eval $(call flow_key,stitch,$(flow_build)/detail_place.odb flow/stitch.tcl $(flow_timing)))
 $(eval $(call flow_key,cts,$(flow_build)/stitch.odb flow/cts.tcl $(flow_timing)))
-$(eval $(call flow_key,cts_repair,$(flow_build)/cts.odb flow/cts_repair.tcl flow/clock_report.tcl $(flow_timing)))
-$(eval $(call flow_key,shift_repair,$(flow_build)/cts_repair.odb flow/shift_repair.tcl flow/clock_report.tcl flow/libraries.tcl constraints/shift.sdc))
+$(eval $(call flow_key,cts_repair,$(flow_build)/cts.odb flow/cts_repair.tcl flow/timing_report.tcl flow/clock_report.tcl $(flow_timing)))
+$(eval $(call flow_key,shift_repair,$(flow_build)/cts_repair.odb flow/shift_repair.tcl flow/timing_report.tcl flow/clock_report.tcl flow/libraries.tcl constraints/shift.sdc))
 
 $(flow_build)/stitch.odb: $(flow_build)/stitch.key
 	$(flow_openroad) -log $(flow_build)/stitch.log flow/stitch.tcl
@@ -140,7 +140,7 @@ detail-route: $(flow_build)/detail_route.odb
 
 # fill, final database and GDS
 # The PHY and the SRAMs have no layout of their own and stay black boxes.
-$(eval $(call flow_key,finish,$(flow_build)/detail_route.odb flow/finish.tcl flow/clock_report.tcl $(flow_timing)))
+$(eval $(call flow_key,finish,$(flow_build)/detail_route.odb flow/finish.tcl flow/timing_report.tcl flow/clock_report.tcl $(flow_timing)))
 
 $(flow_build)/final.odb: $(flow_build)/finish.key
 	$(flow_openroad) -log $(flow_build)/finish.log flow/finish.tcl

@@ -27,8 +27,4 @@ write_db build/flow/shift_repair.odb
 
 # repaired shift timing
 estimate_parasitics -placement
-report_checks -path_delay min -scenes slow -group_path_count 5 -format end
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
-report_worst_slack -max
-report_worst_slack -min
-report_tns -min
+source flow/timing_report.tcl
