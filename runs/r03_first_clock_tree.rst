@@ -5,7 +5,9 @@ r03: scan chains, clock trees, global route
 The first pass past detailed placement started from the r02 database (RTL of
 commit b478c83, ``STREAMS`` 3) and ran the new stages on eight threads: scan
 stitching, clock tree synthesis, post-tree repair in both modes, global route
-with repair, and a first detailed route.
+with repair, and a first detailed route. Each stage ran with the command of its
+make recipe but outside make, so the next run through ``make gds`` repeats them
+from synthesis.
 
 Scan
 ----
