@@ -511,6 +511,11 @@ it holds, and sets the fallback bit of the symbol header. The time of the
 readout plays no part in the choice. Writes to the chosen stream and bank wait
 until the readout ends, and each symbol is equalized with a single set.
 
+Note that a weight header carries no frame number. A complete set left from the
+same subframe of the previous frame therefore counts as the symbol's own, and
+its symbol is equalized with weights ten subframes old and without the fallback
+bit. The estimator must send every subframe's set to avoid this.
+
 Bank release
 ------------
 
