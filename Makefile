@@ -4,7 +4,8 @@ config := signoff/pasodoble_feq.toml
 signoff_cores := 6
 python := /usr/bin/python3
 
-.PHONY: all ci signoff function early check-model check-model-fails sram-model four-state four-state-fails model clean
+.PHONY: all ci signoff signoff-run final-floorplan-check scan-shift scan-shift-fails phy-drop phy-drop-fails function early \
+  check-model check-model-fails sram-model four-state four-state-fails model clean
 
 all: ci
 
@@ -58,11 +59,42 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# every result from a clean checkout to GDS, the whole sign-off and the own scripts
+# every result from a clean checkout to GDS, the whole sign-off and the own
+# scripts, each counted as in ci
+signoff_steps := signoff-run check-model check-model-fails sram-model four-state four-state-fails \
+  final-floorplan-check floorplan-check-fails scan-shift scan-shift-fails phy-drop phy-drop-fails
+
 signoff: gds
+	@passed=0; failed=0; \
+	for step in $(signoff_steps); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
 	signoff run $(config) -j $(signoff_cores)
-	$(MAKE) --no-print-directory check-model sram-model four-state
+
+final-floorplan-check:
 	FLOORPLAN_CHECK_ODB=$(flow_build)/final.odb $(MAKE) --no-print-directory floorplan-check
+
+# every chain shifted on the routed netlist with the PHY enable watched, and
+# the same simulation failing on a cut chain and on an ungated enable
+scan-shift:
+	sh tests/scan_shift/run.sh $(flow_build)/final.v
+
+scan-shift-fails:
+	if sh tests/scan_shift/run.sh --bad $(flow_build)/final.v; then echo "scan shift passed a cut chain"; exit 1; fi
+	if sh tests/scan_shift/run.sh --bad-enable $(flow_build)/final.v; then echo "scan shift passed an ungated PHY enable"; exit 1; fi
+
+# static drop at the PHY supply pins from the sign-off run's voltage files,
+# and the same check failing with the pins 15 mV lower
+phy-drop:
+	$(python) flow/check_phy_drop.py build/signoff/pasodoble_feq/ir
+
+phy-drop-fails:
+	if $(python) flow/check_phy_drop.py build/signoff/pasodoble_feq/ir --spoil-mv 15; then echo "the drop check passed 15 mV more"; exit 1; fi
 
 clean:
 	rm -rf build/*

@@ -718,17 +718,27 @@ Outline
 Utilization counts standard cells, taps and all macros against the core area.
 At three streams the nine buffer macros (16.72 um by 84.0 um) take 12,640 um2,
 the four FFT banks and two weight banks (16.72 um by 42.0 um) 4,213 um2 and
-the PHY (30 um by 55 um) 1,650 um2, together 18,504 um2. The first synthesis
-gave 8,651 um2 of cells, and the taps add about 580 um2, which makes 27,740
-um2. At 52% the core is 53,340 um2, and a width of 1.6 times the height gives
-182.6 um by 292.1 um. Rounded to whole rows (0.54 um) and sites (0.054 um),
-the floorplan stage makes the core 292.032 um by 182.520 um at 52.05% (run
-r02).
+the PHY (30 um by 55 um) 1,650 um2, together 18,504 um2.
 
-This outline is provisional. At RTL freeze the same formula is applied to the
-netlist synthesized then, and the outline is fixed. Cells added later by scan
-insertion and repair are not in the figure. The PHY's 5 um cell-free ring (625
-um2 inside the core) is not counted in the utilization.
+The outline is fixed at RTL freeze. It follows from the standard-cell area of
+the first full pass (run record *r04: first full pass*) after scan insertion,
+clock tree synthesis and the repair that follows it, which is 10,140 um2. The
+taps add 259 um2, which makes 28,903 um2 with the macros. At 52% the core is
+55,583 um2, and a width of 1.6 times the height gives 186.4 um by 298.2 um.
+Rounded to whole rows (0.54 um) and sites (0.054 um), the core is 298.080 um by
+186.300 um (345 rows), at 52.05% for that area. The die adds a 2.16 um margin
+on each side, 302.400 um by 190.620 um.
+
+The floorplan stage holds the standard-cell area of 10,140 um2 as a constant
+and counts the macros from the netlist, so the outline does not move with
+later netlists. Cells added at routing (hold buffers of the last repair) come
+on top, and the floorplan check allows the routed design up to 53%. The PHY's
+5 um cell-free ring (625 um2 inside the core) is not counted in the
+utilization.
+
+The trial outline of the first placements (runs r02 and r03) was sized from
+the synthesized area alone (8,651 um2) and came to 292.032 um by 182.520 um.
+Scan flops, clock trees and repair then took its utilization to 54.2%.
 
 Regions
 -------

@@ -21,16 +21,9 @@ proc area_of {block box} {
   return [expr {[microns $block [$box getDX]] * [microns $block [$box getDY]]}]
 }
 
-# utilization and outline at the floorplan
+# outline at the floorplan
 set floorplan [open_block $::env(FLOORPLAN_ODB)]
-set used 0.0
-foreach inst [$floorplan getInsts] {
-  set used [expr {$used + [area_of $floorplan [$inst getBBox]]}]
-}
 set core [$floorplan getCoreArea]
-set core_area [expr {[microns $floorplan [$core dx]] * [microns $floorplan [$core dy]]}]
-set utilization [expr {100 * $used / $core_area}]
-judge utilization [expr {abs($utilization - 52) <= 1}] [format "%.2f %% of the core at the floorplan (52 +/- 1)" $utilization]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 judge outline [expr {abs($aspect - 1.6) <= 0.01}] [format "core %.2f x %.2f um, %.3f wide for one tall (1.6)" \
   [microns $floorplan [$core dx]] [microns $floorplan [$core dy]] $aspect]
@@ -38,6 +31,18 @@ judge outline [expr {abs($aspect - 1.6) <= 0.01}] [format "core %.2f x %.2f um, 
 # everything else on the placed design
 set block [open_block $::env(PLACED_ODB)]
 set core [$block getCoreArea]
+
+# utilization of the placed or routed design, fill aside. The outline is
+# fixed from the routed area, so a placed design without its clock trees and
+# repair buffers lies below 52 %.
+set used 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    set used [expr {$used + [area_of $block [$inst getBBox]]}]
+  }
+}
+set utilization [expr {100 * $used / ([microns $block [$core dx]] * [microns $block [$core dy]])}]
+judge utilization [expr {$utilization <= 53}] [format "%.2f %% of the core (52 at the routed design, at most 53)" $utilization]
 
 # PHY on the west edge near the middle
 set phy [$block findInst u_phy]
@@ -337,6 +342,22 @@ if {$tied > 0} {
   judge scan_chains [expr {[llength $lengths] == 8 && [llength $broken] == 0 && $longest - $shortest <= 10}] \
     "[llength $lengths] chains of $shortest to $longest flops, [llength $broken] broken (8, balanced within 10)"
 }
+
+# SLVT share of the standard cells, fill and taps aside
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+judge slvt_share [expr {$cells > 0 && $share <= 25}] [format "%d of %d cells SLVT, %.1f %% (at most 25)" $slvt $cells $share]
 
 puts "$failures failed"
 if {$failures > 0} {

@@ -68,10 +68,14 @@ proc distance {inst pin} {
   return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
 }
 
-# a new clock buffer beside another, fed from the same net
-proc clock_buffer_beside {neighbour name} {
+# a new clock buffer at the level of another, fed from the same net, beside
+# it or at a given point
+proc clock_buffer_beside {neighbour name {location {}}} {
   set buffer [odb::dbInst_create $::block [$neighbour getMaster] clkbuf_$name]
-  $buffer setLocation {*}[$neighbour getLocation]
+  if {$location eq ""} {
+    set location [$neighbour getLocation]
+  }
+  $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$neighbour findITerm A] getNet]
   set net [odb::dbNet_create $::block clknet_$name]
@@ -80,22 +84,38 @@ proc clock_buffer_beside {neighbour name} {
   return $net
 }
 
+# the depth at which most leaf nets of a tree stand
+proc usual_leaf_depth {entries} {
+  set depths {}
+  foreach entry $entries {
+    if {[is_leaf [lindex $entry 0]]} {
+      dict incr depths [lindex $entry 1]
+    }
+  }
+  return [lindex [lsort -integer -stride 2 -index 1 -decreasing $depths] 0]
+}
+
 proc plain_name {inst} {
   return [string map {. _ \\ {} [ _ ] {}} [$inst getName]]
 }
 
 # an SRAM clock pin loads as much as 25 flops. each SRAM gets a buffer of
-# its own beside the leaf buffer of its tree nearest to its clock pin, fed
-# from the same net, which puts it at the insertion delay of the registers
-# around it.
+# its own at the level of the leaf buffer of its tree nearest to its clock
+# pin, fed from the same net, which puts it at the insertion delay of the
+# registers around it. Only leaves at the tree's usual depth count, since a
+# shallow one clocked two SRAMs 200 ps early. The buffer stands at the pin,
+# since a leaf buffer may serve SRAMs 20 um apart, and that much clock wire
+# behind the buffer made the SRAM 80 ps late at FF once routed.
 foreach {inst root} $sram_clocks {
   set pin [$inst findITerm clk]
   set nearest ""
   set best inf
-  foreach entry [tree_nets $root] {
-    set net [lindex $entry 0]
+  set entries [tree_nets $root]
+  set usual [usual_leaf_depth $entries]
+  foreach entry $entries {
+    lassign $entry net depth
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![is_leaf $net]} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![is_leaf $net] || $depth != $usual} {
       continue
     }
     set here [distance [$driver getInst] $pin]
@@ -104,8 +124,10 @@ foreach {inst root} $sram_clocks {
       set nearest [$driver getInst]
     }
   }
-  $pin connect [clock_buffer_beside $nearest sram_[plain_name $inst]]
-  puts [format "%s clock beside %s, %.1f um from its pin" [$inst getName] [$nearest getName] [expr {$best / [$block getDbUnitsPerMicron]}]]
+  set box [$pin getBBox]
+  set at [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  $pin connect [clock_buffer_beside $nearest sram_[plain_name $inst] $at]
+  puts [format "%s clock at its pin, at the level of %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$best / [$block getDbUnitsPerMicron]}]]
 }
 
 # The test input of each multiplexer is fed from the core tree at the depth
@@ -118,14 +140,8 @@ foreach {mux root} $test_muxes {
       set levels [expr {max($levels, [lindex $entry 1])}]
     }
   }
-  set core_depths {}
   set core_nets [tree_nets $root]
-  foreach entry $core_nets {
-    if {[is_leaf [lindex $entry 0]]} {
-      dict incr core_depths [lindex $entry 1]
-    }
-  }
-  set core_depth [lindex [lsort -integer -stride 2 -index 1 -decreasing $core_depths] 0]
+  set core_depth [usual_leaf_depth $core_nets]
   set wanted [expr {max(0, $core_depth - $levels - 2)}]
   set pin [$mux findITerm B1]
   set nearest ""

@@ -22,15 +22,16 @@ proc area_of {master} {
   return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# synthesized area
-set cell_area 0.0
+# The outline is fixed at RTL freeze from the standard-cell area of the
+# first full pass after its clock trees and their repair (run r04), with scan
+# flops, clock and repair buffers, taps aside. Macros are counted from the
+# netlist.
+set cell_area 10140.1
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [area_of $master]}]
-  } else {
-    set cell_area [expr {$cell_area + [area_of $master]}]
   }
 }
 
@@ -264,22 +265,40 @@ set pin_layers {M4 M6}
 set pin_widths {0.024 0.032}
 set pin_length 0.24
 
+# The router finds no access point on a pin off its grid. An east pin runs
+# along its layer and its centre goes onto the nearest track. A north pin
+# stands across its layer and is reached only where its centre lies on a
+# multiple of its width.
+proc nearest_track {layer offset} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set target [expr {round($offset * $dbu)}]
+  set nearest [lindex [$grid getGridY] 0]
+  foreach track [$grid getGridY] {
+    if {abs($track - $target) < abs($nearest - $target)} {
+      set nearest $track
+    }
+  }
+  return [expr {double($nearest) / $dbu}]
+}
+
 proc place_pins_along {names side start step} {
   set index 0
   foreach name $names {
     set offset [expr {$start + $index * $step}]
+    set layer [lindex $::pin_layers [expr {$index % 2}]]
     set width [lindex $::pin_widths [expr {$index % 2}]]
     switch $side {
       east {
-        set location [list [expr {$::die_width - $::pin_length / 2}] $offset]
+        set location [list [expr {$::die_width - $::pin_length / 2}] [nearest_track $layer $offset]]
         set size [list $::pin_length $width]
       }
       north {
-        set location [list $offset [expr {$::die_height - $::pin_length / 2}]]
+        set location [list [expr {$width * round($offset / $width)}] [expr {$::die_height - $::pin_length / 2}]]
         set size [list $width $::pin_length]
       }
     }
-    place_pin -pin_name $name -layer [lindex $::pin_layers [expr {$index % 2}]] -location $location -pin_size $size
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     incr index
   }
 }

@@ -97,7 +97,7 @@ floorplan-check: $(flow_build)/floorplan.odb $(FLOORPLAN_CHECK_ODB)
 
 floorplan-check-fails: $(flow_build)/floorplan.odb $(FLOORPLAN_CHECK_ODB)
 	PLACED_ODB=$(FLOORPLAN_CHECK_ODB) SPOILED_ODB=$(flow_build)/spoiled.odb $(flow_openroad) flow/spoil_floorplan.tcl
-	if FLOORPLAN_ODB=$(flow_build)/floorplan.odb PLACED_ODB=$(flow_build)/spoiled.odb \
+	if FLOORPLAN_ODB=$(flow_build)/spoiled.odb PLACED_ODB=$(flow_build)/spoiled.odb \
 	  $(flow_openroad) flow/check_floorplan.tcl; then echo "the check passed a spoiled floorplan"; exit 1; fi
 
 # scan chains, clock trees and their repair

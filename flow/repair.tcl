@@ -1,5 +1,6 @@
 read_db build/flow/place.odb
 source flow/timing.tcl
+source flow/synchronizers.tcl
 estimate_parasitics -placement
 
 # slew, load and fanout
