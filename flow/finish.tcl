@@ -1,4 +1,4 @@
-read_db build/flow/detail_route.odb
+read_db build/flow/eco.odb
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # fill every row

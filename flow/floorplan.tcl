@@ -178,7 +178,9 @@ foreach pass {first second} {
   set core_height [expr {0.54 * round(sqrt($core_area / $aspect) / 0.54)}]
   set core_width [expr {0.054 * round($aspect * $core_height / 0.054)}]
   set die_width [expr {$core_width + 2 * $core_margin}]
-  set die_height [expr {$core_height + 2 * $core_margin}]
+  # the north edge lies half a wire width above an M6 track, which carries
+  # the north pins
+  set die_height [expr {0.064 * ceil(($core_height + 2 * $core_margin - 0.032) / 0.064) + 0.032}]
   initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -258,17 +260,16 @@ create_blockage -region [list $phy_x0 [expr {$phy_y0 - $keepout}] [expr {$phy_x1
 # signal layers
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# pins sit on M4 and M6 only, alternating so that neighbours are on different
-# layers. on the north edge they run across their layer's direction to reach
-# the edge.
+# pins sit on M4 and M6 only. east pins alternate between the two so that
+# neighbours are on different layers. north pins are M6 bars along the top
+# track, since a pin standing across its layer left an M4 or M6 shape that is
+# not a rectangle wherever the router joined it (117 markers in r05).
 set pin_layers {M4 M6}
 set pin_widths {0.024 0.032}
 set pin_length 0.24
 
-# The router finds no access point on a pin off its grid. An east pin runs
-# along its layer and its centre goes onto the nearest track. A north pin
-# stands across its layer and is reached only where its centre lies on a
-# multiple of its width.
+# The router finds no access point on a pin off its grid, so an east pin's
+# centre goes onto the nearest track of its layer.
 proc nearest_track {layer offset} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
@@ -286,16 +287,17 @@ proc place_pins_along {names side start step} {
   set index 0
   foreach name $names {
     set offset [expr {$start + $index * $step}]
-    set layer [lindex $::pin_layers [expr {$index % 2}]]
-    set width [lindex $::pin_widths [expr {$index % 2}]]
     switch $side {
       east {
+        set layer [lindex $::pin_layers [expr {$index % 2}]]
+        set width [lindex $::pin_widths [expr {$index % 2}]]
         set location [list [expr {$::die_width - $::pin_length / 2}] [nearest_track $layer $offset]]
         set size [list $::pin_length $width]
       }
       north {
-        set location [list [expr {$width * round($offset / $width)}] [expr {$::die_height - $::pin_length / 2}]]
-        set size [list $width $::pin_length]
+        set layer M6
+        set location [list $offset [expr {$::die_height - 0.016}]]
+        set size [list $::pin_length 0.032]
       }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size

@@ -134,13 +134,20 @@ $(flow_build)/global_route.odb: $(flow_build)/global_route.key
 $(flow_build)/detail_route.odb: $(flow_build)/detail_route.key
 	$(flow_openroad) -log $(flow_build)/detail_route.log flow/detail_route.tcl
 
-.PHONY: global-route detail-route
+# hold repair on the routed design with extracted parasitics
+$(eval $(call flow_key,eco,$(flow_build)/detail_route.odb flow/eco.tcl $(flow_timing)))
+
+$(flow_build)/eco.odb: $(flow_build)/eco.key
+	$(flow_openroad) -log $(flow_build)/eco.log flow/eco.tcl
+
+.PHONY: global-route detail-route eco
 global-route: $(flow_build)/global_route.odb
 detail-route: $(flow_build)/detail_route.odb
+eco: $(flow_build)/eco.odb
 
 # fill, final database and GDS
 # The PHY and the SRAMs have no layout of their own and stay black boxes.
-$(eval $(call flow_key,finish,$(flow_build)/detail_route.odb flow/finish.tcl flow/timing_report.tcl flow/clock_report.tcl $(flow_timing)))
+$(eval $(call flow_key,finish,$(flow_build)/eco.odb flow/finish.tcl flow/timing_report.tcl flow/clock_report.tcl $(flow_timing)))
 
 $(flow_build)/final.odb: $(flow_build)/finish.key
 	$(flow_openroad) -log $(flow_build)/finish.log flow/finish.tcl
