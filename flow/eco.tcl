@@ -1,15 +1,23 @@
-read_db build/flow/detail_route.odb
-source flow/timing.tcl
+set mode $::env(ECO_MODE)
 set platform $::env(FLOW_HOME)/platforms/asap7
+lassign [dict get {func {detail_route eco_func} shift {eco_func eco}} $mode] input output
+read_db build/flow/$input.odb
+source flow/libraries.tcl
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+source flow/extraction.tcl
 set block [ord::get_db_block]
 
-# Extracted hold is up to 30 ps worse than the global-route estimate at the
-# SRAM write pins, and extracted setup far better, so hold is repaired once
-# more on the routed design with extracted parasitics.
+# Each mode is repaired once more on the routed design with extracted
+# parasitics, in a session of its own. Extraction annotates neither corner of
+# a session with two, so the parasitics are read back for each.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/flow/$input.spef
+read_spef -corner slow build/flow/$input.spef
+read_spef -corner fast build/flow/$input.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
@@ -29,7 +37,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The router's guides come back from the database, and a few nets whose
+# guides no longer cover their pins are routed again, so the incremental
+# route is allowed to end congested. detailed routing then settles those
+# regions.
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 10
+}
 repair_timing -hold -hold_margin 5
 
 # legalize the new cells alone
@@ -42,21 +58,23 @@ foreach inst $placed {
 }
 check_placement -verbose
 
-# nets whose pins changed lose their wires and are routed again
+# nets whose pins changed lose any wires left and are routed again
 set changed 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne [connections $net] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[dict exists $before $name] && [dict get $before $name] ne [connections $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr changed
   }
 }
-puts "eco: $changed routed nets changed"
-global_route -end_incremental
+puts "eco $mode: $changed nets changed"
+global_route -end_incremental -allow_congestion -congestion_report_file build/flow/${output}_congestion.rpt
 global_connect
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc build/flow/eco_drc.rpt -verbose 1
-check_antennas -report_file build/flow/eco_antennas.rpt
+detailed_route -output_drc build/flow/${output}_drc.rpt -verbose 1
+check_antennas -report_file build/flow/${output}_antennas.rpt
 
-write_db build/flow/eco.odb
+write_db build/flow/$output.odb

@@ -14,9 +14,15 @@ write_verilog build/flow/final.v
 
 # extracted timing
 source flow/timing.tcl
+source flow/extraction.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/flow/final.spef
+
+# extraction annotates neither corner of a session with two, so the
+# parasitics are read back for each
+read_spef -corner slow build/flow/final.spef
+read_spef -corner fast build/flow/final.spef
 source flow/timing_report.tcl

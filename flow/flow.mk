@@ -134,11 +134,16 @@ $(flow_build)/global_route.odb: $(flow_build)/global_route.key
 $(flow_build)/detail_route.odb: $(flow_build)/detail_route.key
 	$(flow_openroad) -log $(flow_build)/detail_route.log flow/detail_route.tcl
 
-# hold repair on the routed design with extracted parasitics
-$(eval $(call flow_key,eco,$(flow_build)/detail_route.odb flow/eco.tcl $(flow_timing)))
+# repair on the routed design with extracted parasitics, one mode a session
+flow_eco := flow/eco.tcl flow/extraction.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(flow_views)
+$(eval $(call flow_key,eco_func,$(flow_build)/detail_route.odb $(flow_eco)))
+$(eval $(call flow_key,eco,$(flow_build)/eco_func.odb $(flow_eco)))
+
+$(flow_build)/eco_func.odb: $(flow_build)/eco_func.key
+	ECO_MODE=func $(flow_openroad) -log $(flow_build)/eco_func.log flow/eco.tcl
 
 $(flow_build)/eco.odb: $(flow_build)/eco.key
-	$(flow_openroad) -log $(flow_build)/eco.log flow/eco.tcl
+	ECO_MODE=shift $(flow_openroad) -log $(flow_build)/eco_shift.log flow/eco.tcl
 
 .PHONY: global-route detail-route eco
 global-route: $(flow_build)/global_route.odb
@@ -147,7 +152,7 @@ eco: $(flow_build)/eco.odb
 
 # fill, final database and GDS
 # The PHY and the SRAMs have no layout of their own and stay black boxes.
-$(eval $(call flow_key,finish,$(flow_build)/eco.odb flow/finish.tcl flow/timing_report.tcl flow/clock_report.tcl $(flow_timing)))
+$(eval $(call flow_key,finish,$(flow_build)/eco.odb flow/finish.tcl flow/extraction.tcl flow/timing_report.tcl flow/clock_report.tcl $(flow_timing)))
 
 $(flow_build)/final.odb: $(flow_build)/finish.key
 	$(flow_openroad) -log $(flow_build)/finish.log flow/finish.tcl

@@ -9,7 +9,7 @@ gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_scan.sdc"]
 
 [[mode]]
 name = "shift"
