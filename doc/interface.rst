@@ -231,8 +231,11 @@ as a register on ``phy_clk``. ``lock`` and ``err`` have no arcs. The
 simulation model takes its words and clock from a package that the testbench
 fills.
 
-``enable`` is the ``CTRL`` enable bit ANDed with NOT ``scan_mode`` and with
-the released core reset. ``cfg`` follows ``PHY_CFG`` directly.
+``enable`` is the ``CTRL`` enable bit ANDed with NOT ``scan_mode``, with the
+released core reset and with ``core_rst_n`` itself. The last term keeps the
+pin low at power-up, before the reset has reached the enable register and the
+reset synchronizer, whose states are unknown until then. ``cfg`` follows
+``PHY_CFG`` directly.
 
 
 Register ring

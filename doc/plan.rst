@@ -744,34 +744,35 @@ Regions
 -------
 
 The data flows from west to east. The regions are given in core coordinates
-(um) for three streams, before the macros are moved onto the M4 track grid.
+(um) of the frozen outline for three streams, as the floorplan stage places
+the macros on the M4 track grid.
 
 =================================  ======================================================
 region                             contents
 =================================  ======================================================
-x 0 to 30, y 63.7 to 118.7         PHY against the west edge, centred on the middle
-                                   (y 91.3), with a 5 um cell keep-out ring to x 35
+x 0 to 30, y 65.7 to 120.7         PHY against the west edge, centred on the middle
+                                   (y 93.2), with a 5 um cell keep-out ring to x 35
                                    and a routing blockage for signals on M6 and M7
 x 0 to 45 outside the ring         PHY capture, word FIFO, window contexts, link
                                    control, ring node
-x 45 to 181.3, y 98.5 to 182.5     north row of six buffer macros (streams 0 and 2)
+x 45 to 181.3, y 102.3 to 186.3    north row of six buffer macros (streams 0 and 2)
                                    flush with the edge, three pairs at x 45.0 and 73.7,
                                    90.4 and 119.2, 135.9 and 164.6
 x 45 to 152.6, y 0 to 84           south row of three buffer macros (stream 1) flush
                                    with the edge at x 45.0, 90.4 and 135.9, pins east
-x 45 to 181.3, y 84 to 98.5        write bus and the read multiplexer trunk to the
+x 45 to 181.3, y 84 to 102.3       write bus and the read multiplexer trunk to the
                                    engine
-x 181.9 to 249.3, y 49.1 to 133.5  FFT banks, two stacked on each side with their pins
+x 187.9 to 255.4, y 50.9 to 135.4  FFT banks, two stacked on each side with their pins
                                    facing the 34 um butterfly datapath between them
-                                   (x 198.6 to 232.6)
-x 249.3 to 266.0, y 98.0 to 182.5  weight banks, stacked against the north edge, pins
+                                   (x 204.6 to 238.6)
+x 255.4 to 272.1, y 101.8 to 186.3 weight banks, stacked against the north edge, pins
                                    east, 26 um from the east edge
-x 249.3 to 292.0, y 0 to 98.0      equalizer, packing and east output registers, which
+x 255.4 to 298.1, y 0 to 101.8     equalizer, packing and east output registers, which
                                    also use the column east of the weight banks
 =================================  ======================================================
 
 A pair of buffer macros has its pins facing a 12 um channel between the two,
-which makes the pair 45.4 um wide. The two rows leave a band of 14.5 um for
+which makes the pair 45.4 um wide. The two rows leave a band of 18.3 um for
 the write bus and read trunk, and the buses can also cross the buffer macros
 on M5 to M7, above their obstruction. All macros have their pins on the west
 edge in R0, and a macro is mirrored where its logic lies to the east. The
@@ -793,6 +794,28 @@ clock pin sits above the middle of the FFT engine, which puts the engine and
 its bank macros nearest the root of the ``core_clk`` tree. ``phy_clk`` starts
 at the PHY's ``word_clk`` pin on its east edge and serves only the capture and
 FIFO flops beside it. ``ring_clk`` serves the ring node.
+
+The east pins lie on a track of their layer, and the north pins, which stand
+across their layer, on a multiple of their width, because the router reaches
+a pin only there.
+
+Clock trees
+-----------
+
+The tree builder would put the SRAMs on a tree of their own, clocked far from
+their registers, so their clock pins leave the tree while it is built. Each
+SRAM then gets a buffer of its own at its clock pin, fed from the net that
+feeds the nearest leaf buffer at the tree's usual depth. The SRAM is so
+clocked at the insertion delay of the registers around it, which serves both
+the 128-bit buffer read into the engine and the FFT bank loop, whose read and
+write registers share the engine's leaves.
+
+The test clock multiplexers pass ``core_clk`` to the PHY and ring domains in
+``shift``. Their test inputs also leave the tree and are fed afterwards from
+the ``core_clk`` tree at the depth that puts the registers behind them at the
+core registers' depth. Clock wires are estimated on M5 while the tree is
+built. The nets between the two stages of every synchronizer take no buffer,
+so that hold repair leaves the stages adjacent.
 
 
 Power
@@ -868,3 +891,31 @@ limits. Scripts of the project cover the rest:
   absence of signal wires over it,
 * east pin order, pin layers, macro orientation, chain count and balance,
 * the SLVT share and the IR drop at the PHY's supply pins.
+
+Each of these scripts has a twin run on a spoiled input that must fail: a
+chain cut and a PHY enable tied high for the scan shift simulation (the chain
+with falling-edge capture flops at its head shifts in one cycle fewer than it
+has flops, and the simulation counts it so), a clock gate without the reset
+for the four-state simulation, a spoiled database (PHY moved, two east pins
+swapped, core cut by a quarter, every third cell made SLVT) for the floorplan
+check, and the PHY supply pins lowered by 15 mV for the drop check, which
+reads the voltage files of the sign-off run at the typical corner (0.70 V).
+
+The design is one flat level, so sign-off times it flat, with every macro by
+its Liberty view, and no timing across a hierarchy is left to a script.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of the first full passes (run records *r04:
+first full pass* and *r05: frozen outline, first GDS and sign-off*), which had
+changed only in comments since the trial netlist. The outline derived from
+r04 (see Outline) is fixed with it. A later RTL change needs a reason from a
+sign-off report, a review finding or a failing test, named in its commit.
+
+One change has followed. Sign-off's gate-level simulation of r05 failed the
+``core_reset``, ``link`` and ``registers`` runs from some random starts: the
+enable register started at 1 and the reset synchronizer's output at 0, so the
+PHY ``enable`` pin rose for zero time before the asynchronous set of the
+synchronizer, and the PHY model counted one rise too many. The pin is now also
+ANDed with ``core_rst_n``.

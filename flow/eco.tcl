@@ -43,7 +43,33 @@ foreach inst [$block getInsts] {
 # regions.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
+
+# a buffer at each port that meets logic directly, and slew and setup, in
+# func only
 if {$mode eq "func"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match rf_rx_* [$port getName]]} {
+      continue
+    }
+    set logic 0
+    foreach pin [$net getITerms] {
+      if {![regexp {^(BUF|INV)} [[[$pin getInst] getMaster] getName]]} {
+        incr logic
+      }
+    }
+    if {$logic > 0} {
+      set box [$port getBBox]
+      set at [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R -location $at \
+        -buffer_name port_buffer_[llength $buffered] -net_name port_net_[llength $buffered]
+      lappend buffered [$port getName]
+    }
+  }
+  puts "eco: ports buffered: $buffered"
+  repair_design
   repair_timing -setup -setup_margin 10
 }
 repair_timing -hold -hold_margin 5

@@ -151,8 +151,10 @@ module pasodoble_feq
   logic              phy_err;
   logic              phy_enable_pin;
 
-  // the PHY stays off during shift and during any core reset, so its pins may toggle then
-  assign phy_enable_pin = phy_enable & ~scan_mode & ~core_rst;
+  // the PHY stays off during shift and during any core reset, so its pins may toggle then.
+  // core_rst_n gates it directly too, because the enable register and the reset
+  // synchronizer come up in an unknown state before the reset reaches them.
+  assign phy_enable_pin = phy_enable & ~scan_mode & ~core_rst & core_rst_n;
 
   rflink_phy u_phy (
     .rx_p     (rf_rx_p),
