@@ -224,7 +224,29 @@ foreach inst [$block getInsts] {
 judge sram_orientation [expr {$srams > 0 && [llength $facing_away] == 0}] \
   "[expr {$srams - [llength $facing_away]}] of $srams SRAMs face the cells that take their read data [lrange $facing_away 0 1]"
 
-# scan flops, synchronizer stages plain
+# scan flops, synchronizer stages plain. A second stage takes its first
+# stage through at most three gates of the synchronous clear.
+proc from_first_stage {net depth} {
+  foreach driver [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[string match *first_stage* [$source getName]]} {
+      return 1
+    }
+    if {$depth == 0 || [[$source getMaster] isSequential]} {
+      return 0
+    }
+    foreach input [$source getITerms] {
+      if {[$input isInputSignal] && [from_first_stage [$input getNet] [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
 set plain_stages 0
 set wrong_flops {}
@@ -237,27 +259,7 @@ foreach inst [$block getInsts] {
       lappend wrong_flops "$name (scan)"
     }
   } elseif {[string match DFF* $master]} {
-    set stage [string match *first_stage* $name]
-    set data [[$inst findITerm D] getNet]
-    foreach driver [expr {$data eq "NULL" ? {} : [$data getITerms]}] {
-      if {[$driver isOutputSignal]} {
-        set source [$driver getInst]
-        foreach input [$source getITerms] {
-          set net [$input getNet]
-          if {[$input isInputSignal] && $net ne "NULL"} {
-            foreach far [$net getITerms] {
-              if {[$far isOutputSignal] && [string match *first_stage* [[$far getInst] getName]]} {
-                set stage 1
-              }
-            }
-          }
-        }
-        if {[string match *first_stage* [$source getName]]} {
-          set stage 1
-        }
-      }
-    }
-    if {$stage} {
+    if {[string match *first_stage* $name] || [from_first_stage [[$inst findITerm D] getNet] 3]} {
       incr plain_stages
     } else {
       lappend wrong_flops "$name (plain)"

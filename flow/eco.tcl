@@ -5,26 +5,25 @@ read_db build/flow/$input.odb
 source flow/libraries.tcl
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
-source flow/extraction.tcl
 set block [ord::get_db_block]
 
 # Each mode is repaired once more on the routed design with extracted
-# parasitics, in a session of its own. Extraction annotates neither corner of
-# a session with two, so the parasitics are read back for each.
+# parasitics, in a session of its own. Extraction drops the router's patches
+# from the wires, so it runs in a session before this one (flow/spef.tcl),
+# and its parasitics are read here for each corner.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/flow/$input.spef
 read_spef -corner slow build/flow/$input.spef
 read_spef -corner fast build/flow/$input.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-# connections of every net before the repair
+# connections of every net before the repair, with the masters, since a
+# resized cell's pins no longer meet the old wires
 proc connections {net} {
-  return [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[$pin getMTerm] getName]}]]
+  return [lsort [lmap pin [$net getITerms] {list [[$pin getInst] getName] [[[$pin getInst] getMaster] getName] [[$pin getMTerm] getName]}]]
 }
 set before {}
 foreach net [$block getNets] {
@@ -84,7 +83,8 @@ foreach inst $placed {
 }
 check_placement -verbose
 
-# nets whose pins changed lose any wires left and are routed again
+# nets whose pins changed or were resized lose any wires left and are
+# routed again
 set changed 0
 foreach net [$block getNets] {
   set name [$net getName]

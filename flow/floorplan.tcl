@@ -178,8 +178,8 @@ foreach pass {first second} {
   set core_height [expr {0.54 * round(sqrt($core_area / $aspect) / 0.54)}]
   set core_width [expr {0.054 * round($aspect * $core_height / 0.054)}]
   set die_width [expr {$core_width + 2 * $core_margin}]
-  # the north edge lies half a wire width above an M6 track, which carries
-  # the north pins
+  # the north edge lies half a wire width above an M6 track, so that the
+  # north pins end on track edges
   set die_height [expr {0.064 * ceil(($core_height + 2 * $core_margin - 0.032) / 0.064) + 0.032}]
   initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -261,9 +261,10 @@ create_blockage -region [list $phy_x0 [expr {$phy_y0 - $keepout}] [expr {$phy_x1
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # pins sit on M4 and M6 only. east pins alternate between the two so that
-# neighbours are on different layers. north pins are M6 bars along the top
-# track, since a pin standing across its layer left an M4 or M6 shape that is
-# not a rectangle wherever the router joined it (117 markers in r05).
+# neighbours are on different layers. A pin standing across its layer left an
+# M4 or M6 shape that is not a rectangle wherever the router joined it (117
+# markers in r05), and on the top track alone no via fits below the edge
+# (r07), so north pins are M6 bars from the second track to the edge.
 set pin_layers {M4 M6}
 set pin_widths {0.024 0.032}
 set pin_length 0.24
@@ -296,8 +297,8 @@ proc place_pins_along {names side start step} {
       }
       north {
         set layer M6
-        set location [list $offset [expr {$::die_height - 0.016}]]
-        set size [list $::pin_length 0.032]
+        set location [list $offset [expr {$::die_height - 0.048}]]
+        set size [list $::pin_length 0.096]
       }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size

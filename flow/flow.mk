@@ -135,14 +135,16 @@ $(flow_build)/detail_route.odb: $(flow_build)/detail_route.key
 	$(flow_openroad) -log $(flow_build)/detail_route.log flow/detail_route.tcl
 
 # repair on the routed design with extracted parasitics, one mode a session
-flow_eco := flow/eco.tcl flow/extraction.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(flow_views)
+flow_eco := flow/eco.tcl flow/spef.tcl flow/extraction.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(flow_views)
 $(eval $(call flow_key,eco_func,$(flow_build)/detail_route.odb $(flow_eco)))
 $(eval $(call flow_key,eco,$(flow_build)/eco_func.odb $(flow_eco)))
 
 $(flow_build)/eco_func.odb: $(flow_build)/eco_func.key
+	SPEF_STAGE=detail_route $(flow_openroad) -log $(flow_build)/detail_route_spef.log flow/spef.tcl
 	ECO_MODE=func $(flow_openroad) -log $(flow_build)/eco_func.log flow/eco.tcl
 
 $(flow_build)/eco.odb: $(flow_build)/eco.key
+	SPEF_STAGE=eco_func $(flow_openroad) -log $(flow_build)/eco_func_spef.log flow/spef.tcl
 	ECO_MODE=shift $(flow_openroad) -log $(flow_build)/eco_shift.log flow/eco.tcl
 
 .PHONY: global-route detail-route eco

@@ -3,8 +3,9 @@ Runs
 ====
 
 Each row is one run of the flow or of sign-off. WNS and TNS are setup slack of
-``core_clk`` at SS with the full constraints; hold, overflow and DRC columns
-stay empty until the stage that measures them. A record of each run that
+``core_clk`` at SS with the full constraints, at the last stage reached (from
+sign-off where it ran); hold, overflow and DRC columns stay empty until the
+stage that measures them. A record of each run that
 decided something is linked from the first column.
 
 .. list-table::
@@ -63,5 +64,49 @@ decided something is linked from the first column.
      - -15.92
      - -0.056
      - -20.91
+     - 0
+     -
+   * - `r04 <r04_first_full_pass.rst>`_
+     - 8c006d5 and a3c7245's flow
+     - detailed route (stopped, DRT-0206 at ``core_clk``)
+     - 3
+     - 80,891 after the tree
+     - 28,890 (after the tree, with macros)
+     - +10.00
+     - 0
+     - -2.64
+     - 0
+     - 117 router markers
+   * - `r05 <r05_frozen_outline.rst>`_
+     - a3c7245
+     - GDS and whole sign-off (SIGNOFF FAIL, 21 passed, 8 failed)
+     - 3
+     - 81,293 placed
+     - 28,941 (routed, with macros and taps)
+     - -40.9
+     - -0.120
+     - -15.9
+     - 0
+     - 117 router markers, 0 beyond stock in KLayout
+   * - r06
+     - a3c7245 with ``core_clk`` on M4
+     - global route (stopped, superseded by r05's pin finding)
+     - 3
+     -
+     -
+     - +10.64 after the tree
+     - 0
+     -
+     -
+     -
+   * - `r07 <r07_north_pin_bars.rst>`_
+     - 3112483
+     - detailed route (stopped, DRT-0255 at ``core_clk``)
+     - 3
+     -
+     -
+     - +10.17
+     - 0
+     - -6.28
      - 0
      -
