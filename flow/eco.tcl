@@ -29,10 +29,10 @@ set before {}
 foreach net [$block getNets] {
   dict set before [$net getName] [connections $net]
 }
-set placed {}
+set masters {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
+    dict set masters $inst [[$inst getMaster] getName]
   }
 }
 
@@ -73,12 +73,16 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin 5
 
-# legalize the new cells alone
-foreach inst $placed {
-  $inst setPlacementStatus LOCKED
+# legalize the new and resized cells alone
+set held {}
+dict for {inst master} $masters {
+  if {[[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
 }
 detailed_placement
-foreach inst $placed {
+foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose

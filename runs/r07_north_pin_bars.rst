@@ -1,6 +1,6 @@
-===================================
-r07: north pins as bars on the top track
-===================================
+==========================================
+r07 and r08: north pins as bars on the top
+==========================================
 
 The run went through ``make gds`` from the netlist of r04 with the flow of
 commit 3112483, in which every north pin is an M6 bar 0.24 um long and one
@@ -16,9 +16,30 @@ The first iteration of detailed routing stopped on the north pins::
 
 The same came for ``ring_in_data[6]``, ``core_clk`` and others. A via onto
 the top track needs metal on M5 or M7 beyond the die's edge, so the bar could
-be left only along its own track, which leads nowhere. A detailed route of
-this run's global route with each north pin drawn two tracks tall, from the
-second track to the edge, is recorded in r08.
+be left only along its own track, which leads nowhere.
+
+r08: north pins two tracks tall
+-------------------------------
+
+Run r08 took this run's global route, drew each north pin again as an M6 bar
+from the second track to the edge (0.24 um by 0.096 um, the shape that
+commit e5d4a21 gives the floorplan) and ran the same detailed route on eight
+threads. It completed in 55 minutes and eight iterations with no violation
+left::
+
+  [INFO DRT-0199]   Number of violations = 23158.
+  [INFO DRT-0199]   Number of violations = 3934.
+  [INFO DRT-0199]   Number of violations = 2664.
+  [INFO DRT-0199]   Number of violations = 209.
+  [INFO DRT-0199]   Number of violations = 67.
+  [INFO DRT-0199]   Number of violations = 4.
+  [INFO DRT-0199]   Number of violations = 4.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0198] Complete detail routing.
+
+r05 had stopped at 117 markers after 64 iterations. The database of r08 went
+no further (no ECO, fill, GDS or sign-off), since its pins were drawn by a
+scratch step and not by the floorplan stage.
 
 Run r06 (``core_clk`` moved to the M4 pin of its pair after r04) was stopped
 at global route, once r05 had shown that the markers came from every north

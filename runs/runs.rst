@@ -110,3 +110,14 @@ decided something is linked from the first column.
      - -6.28
      - 0
      -
+   * - `r08 <r07_north_pin_bars.rst>`_
+     - e5d4a21's north pins on r07's global route
+     - detailed route (complete, 8 iterations)
+     - 3
+     -
+     -
+     -
+     -
+     -
+     - 0
+     - 0 router markers

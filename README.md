@@ -71,12 +71,20 @@ Open, each listed in `signoff/pending`:
   run on the r05 database but no sign-off run has judged its result yet.
 - The north pins. In r05 each stood across its layer and left three
   rectangle-only markers where the router joined it, and one net stayed open.
-  The next floorplan (r06) put them as M6 bars on the top track, where no via
-  fits, and detailed routing found no path to `core_clk`; they now stand two
-  tracks tall.
+  In r07 they were M6 bars on the top track, where no via fits, and detailed
+  routing found no path to them. They now stand two tracks tall, and a
+  detailed route of r07's global route with pins so drawn (r08) ended with no
+  violation; no full pass has run with them yet.
 - The PHY enable glitch in the gate-level simulation, fixed in the RTL but
   not yet through the flow.
 - `runs/signoff.csv` is written by the first run that records.
+
+Weaknesses seen outside sign-off: run on the RTL from random starts (60
+seeds), the assertions in `fft_ctrl`, `eq_pack` and `stream_buf` fire at 1 ns
+in 14 seeds, and one seed reports `ring_out_frame` high while the ring node is
+in reset. When a reset input starts low it has no falling edge, so the RTL
+reset synchronizer sets only at the first clock edge. The netlists set their
+synchronizers at time 0 and are not affected.
 
 Two mutants of the last draw survive (stream-buffer macro enable stuck at 1,
 clock-gate test enable stuck at 1). Both change only power, so no port shows
