@@ -83,11 +83,29 @@ on ``build/flow/final.v`` (eight chains of 786 and 787 flops, the PHY enable
 low at all 1,722 cycles), and the static drop at the PHY's supply pins was
 6.40 mV (0.91%) on VDD and 7.00 mV (1.00%) on VSS, against 1.5%.
 
-Setup and hold after extraction
--------------------------------
+Setup and hold after extraction: r09
+------------------------------------
 
 A repair on the routed design with extracted parasitics read the same worst
 figures as sign-off (setup -40.88 ps, hold -7.56 ps in func), so the flow now
 ends with that repair (the ECO stages), followed by incremental global and
-detailed routing. The ECO also buffers every port that meets logic directly
-and repairs slew.
+detailed routing. Run r09 was the func ECO on this run's routed database, with
+the stage as committed in 0dcb664, on eight threads. Its first two tries
+failed and changed the stage:
+
+* Extraction in the same session dropped the router's patches, and the
+  detailed route then found 14,589 nets broken. Extraction now runs in a
+  session of its own (``flow/spef.tcl``).
+* Cells that repair had resized stayed locked and overlapped their
+  neighbours (``DPL-0033``). Only cells with their old master are locked now.
+
+The third try read -40.88 ps and -7.56 ps, buffered 19 ports, added 46
+buffers on 39 nets for slew, resized 8 cells for setup (+13.04 ps) and added
+253 hold buffers (+5.01 ps), all with the parasitics of the unchanged nets.
+355 nets were routed again. The detailed route went from 1,474 violations to
+120 in eight iterations (about 25 minutes), against 117 before the ECO, and
+then stopped at its connectivity check on ``ring_in_data[0]`` and
+``ring_in_data[1]``, two nets of the north pins that this run left open or
+marked and that now carry a port buffer. No database was written, so
+sign-off has not judged the ECO. With the north pins of r08 the stage is
+expected to meet no such pin, which is not yet shown.

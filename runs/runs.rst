@@ -121,3 +121,14 @@ decided something is linked from the first column.
      -
      - 0
      - 0 router markers
+   * - `r09 <r05_frozen_outline.rst>`_
+     - 0dcb664's func ECO on r05
+     - ECO detailed route (stopped, DRT-0206 at two r05 north pins)
+     - 3
+     -
+     -
+     - +13.04 before its route
+     -
+     - +5.01 before its route
+     -
+     - 120 router markers

@@ -21,7 +21,7 @@ in the north-east.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.240 ns | -40.9 ps in sign-off (6 endpoints); -40.88 ps read by the ECO stage, which repairs it to +13.04 ps before its route | r05, a3c7245 |
+| core clock, setup at SS | 1.240 ns | -40.9 ps in sign-off (6 endpoints); the ECO stage reads -40.88 ps and repairs it to +13.04 ps before its route | r05, a3c7245; r09, 0dcb664 |
 | hold at SS, TT and FF | no violation | -7.6 ps at FF in func (39 SRAM write pins), -15.9 ps at FF in shift (48 endpoints) | r05, a3c7245 |
 | throughput | one symbol per 6,720 cycles | 3,715 cycles between symbols (`FIGURE symbol_cycles`) | r05 sign-off, a3c7245 |
 | latency without contention | at most 3,800 cycles | 3,727 cycles (`FIGURE latency_cycles`) | r05 sign-off, a3c7245 |
@@ -67,8 +67,12 @@ runs the whole sign-off and the project's own scripts:
 Open, each listed in `signoff/pending`:
 
 - Setup and hold after routing. The flow now ends with an ECO stage in each
-  mode on extracted parasitics, whose own reading equals sign-off's. It has
-  run on the r05 database but no sign-off run has judged its result yet.
+  mode on extracted parasitics, whose reading equals sign-off's. On the r05
+  database (run r09) it repaired setup to +13.04 ps and hold to +5.01 ps
+  before its route, but its detailed route stopped at two of r05's faulty
+  north pins, so no sign-off run has judged an ECO result yet.
+- `make signoff` has not yet run end to end on the flow as it now stands
+  (two-track north pins, ECO stages, the PHY enable change).
 - The north pins. In r05 each stood across its layer and left three
   rectangle-only markers where the router joined it, and one net stayed open.
   In r07 they were M6 bars on the top track, where no via fits, and detailed
