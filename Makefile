@@ -74,7 +74,7 @@ signoff: gds
 	test $$failed -eq 0
 
 signoff-run:
-	signoff run $(config) -j $(signoff_cores)
+	signoff run $(config) -j $(signoff_cores) $(SIGNOFF_FLAGS)
 
 final-floorplan-check:
 	FLOORPLAN_CHECK_ODB=$(flow_build)/final.odb $(MAKE) --no-print-directory floorplan-check

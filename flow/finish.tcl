@@ -1,4 +1,4 @@
-read_db build/flow/sync_hold.odb
+read_db build/flow/vt_swap.odb
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # fill every row

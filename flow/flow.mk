@@ -147,23 +147,23 @@ $(flow_build)/eco.odb: $(flow_build)/eco.key
 	SPEF_STAGE=eco_func $(flow_openroad) -log $(flow_build)/eco_func_spef.log flow/spef.tcl
 	ECO_MODE=shift $(flow_openroad) -log $(flow_build)/eco_shift.log flow/eco.tcl
 
-# hold between synchronizer stages, whose nets take no buffer, in each mode
-$(eval $(call flow_key,sync_hold,$(flow_build)/eco.odb flow/sync_hold.tcl $(flow_eco)))
+# the last misses mended by cells of another Vt, one mode a session
+$(eval $(call flow_key,vt_swap,$(flow_build)/eco.odb flow/vt_swap.tcl $(flow_eco)))
 
-$(flow_build)/sync_hold.odb: $(flow_build)/sync_hold.key
+$(flow_build)/vt_swap.odb: $(flow_build)/vt_swap.key
 	SPEF_STAGE=eco $(flow_openroad) -log $(flow_build)/eco_spef.log flow/spef.tcl
-	SYNC_MODE=func $(flow_openroad) -log $(flow_build)/sync_hold_func.log flow/sync_hold.tcl
-	SYNC_MODE=shift $(flow_openroad) -log $(flow_build)/sync_hold_shift.log flow/sync_hold.tcl
+	SWAP_MODE=func $(flow_openroad) -log $(flow_build)/vt_swap_func.log flow/vt_swap.tcl
+	SWAP_MODE=shift $(flow_openroad) -log $(flow_build)/vt_swap_shift.log flow/vt_swap.tcl
 
-.PHONY: global-route detail-route eco sync-hold
+.PHONY: global-route detail-route eco vt-swap
 global-route: $(flow_build)/global_route.odb
 detail-route: $(flow_build)/detail_route.odb
 eco: $(flow_build)/eco.odb
-sync-hold: $(flow_build)/sync_hold.odb
+vt-swap: $(flow_build)/vt_swap.odb
 
 # fill, final database and GDS
 # The PHY and the SRAMs have no layout of their own and stay black boxes.
-$(eval $(call flow_key,finish,$(flow_build)/sync_hold.odb flow/finish.tcl flow/extraction.tcl flow/timing_report.tcl flow/clock_report.tcl $(flow_timing)))
+$(eval $(call flow_key,finish,$(flow_build)/vt_swap.odb flow/finish.tcl flow/extraction.tcl flow/timing_report.tcl flow/clock_report.tcl $(flow_timing)))
 
 $(flow_build)/final.odb: $(flow_build)/finish.key
 	$(flow_openroad) -log $(flow_build)/finish.log flow/finish.tcl

@@ -1,0 +1,89 @@
+set mode $::env(SWAP_MODE)
+lassign [dict get {func {eco vt_swap_func} shift {vt_swap_func vt_swap}} $mode] input output
+read_db build/flow/$input.odb
+source flow/libraries.tcl
+set db [ord::get_db]
+
+# The last misses on the routed design are mended by cells of another Vt,
+# which have the same layout and need no new wire. The parasitics of the
+# last route serve unchanged.
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow build/flow/eco.spef
+read_spef -corner fast build/flow/eco.spef
+
+proc swap {inst vt reason} {
+  set master [[$inst getMaster] getName]
+  set other [regsub {_(L|R|SL)$} $master _$vt]
+  if {$other eq $master} {
+    return 0
+  }
+  replace_cell [$inst getName] $other
+  puts "vt_swap $::mode: [$inst getName] $master to $other ($reason)"
+  return 1
+}
+
+# The nets between a synchronizer's stages take no buffer, so hold repair
+# leaves a miss there where the two stages sit on leaves of different
+# latency. The launching flop moves to the regular Vt, with a longer
+# clock-to-output. The second stage still has nearly a whole cycle to
+# resolve.
+set margin 2
+set checked {}
+foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+  set kept 0
+  set launch ""
+  foreach pin [[$end path] pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL"} {
+      continue
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      incr kept
+    }
+    if {[$term isOutputSignal] && [[[$term getInst] getMaster] isSequential]} {
+      set launch [$term getInst]
+      break
+    }
+  }
+  puts [format "vt_swap $mode: %s hold %.2f ps, %d pins on kept nets" [get_full_name [$end pin]] [expr {[$end slack] * 1e12}] $kept]
+  if {$kept > 0 && $launch ne "" && [swap $launch R "hold on a kept path"]} {
+    lappend checked [$end pin]
+  }
+}
+
+# A driver whose pins exceed the slew limit after the last route moves to
+# the super-low Vt, whose stronger output settles faster.
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set text [utl::redirectStringEnd]
+puts $text
+set drivers {}
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line all name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "vt_swap $mode: no single pin $name"
+  }
+  lappend checked $pin
+  foreach term [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$term isOutputSignal] && [lsearch -exact $drivers [$term getInst]] < 0} {
+      lappend drivers [$term getInst]
+    }
+  }
+}
+foreach inst $drivers {
+  swap $inst SL "slew"
+}
+
+report_check_types -max_slew -violators
+report_worst_slack -min
+report_worst_slack -max
+foreach pin $checked {
+  puts [format "vt_swap $mode: %s hold %.2f ps setup %.2f ps" [get_full_name $pin] [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+write_db build/flow/$output.odb
