@@ -64,7 +64,7 @@ ci:
 signoff_steps := signoff-run check-model check-model-fails sram-model four-state four-state-fails \
   final-floorplan-check floorplan-check-fails scan-shift scan-shift-fails phy-drop phy-drop-fails
 
-signoff: gds
+signoff: gds doc/layout.png
 	@passed=0; failed=0; \
 	for step in $(signoff_steps); do \
 	  echo "== $$step"; \

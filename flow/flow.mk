@@ -77,9 +77,9 @@ place: $(flow_build)/place.odb
 repair: $(flow_build)/repair.odb
 detail-place: $(flow_build)/detail_place.odb
 
-# layout picture
-$(flow_build)/layout.png: $(flow_build)/detail_place.odb flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $(flow_build)/detail_place.def $@
+# layout picture of the finished database
+$(flow_build)/layout.png: $(flow_build)/final.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(flow_build)/final.def $@
 
 doc/layout.png: $(flow_build)/layout.png
 	cp $< $@

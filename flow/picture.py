@@ -45,6 +45,8 @@ for instance in top.each_inst():
         kind = "sram"
     elif name == "rflink_phy":
         kind = "phy"
+    elif name.startswith(("FILLER", "DECAP")):
+        continue
     elif name.startswith("TAPCELL"):
         kind = "taps"
     elif "_ASAP7_75t_" in name:

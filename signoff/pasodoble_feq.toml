@@ -45,6 +45,15 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# In func the scan ports carry no data: scan_en is held low, so scan_in
+# reaches no register and scan_out follows the last flop of each chain for
+# no reader. A budget of 0.1 ns keeps them timed against core_clk.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [[timing.clock]]
 name = "phy_clk"
 modes = ["shift"]
