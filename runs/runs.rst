@@ -132,3 +132,25 @@ decided something is linked from the first column.
      - +5.01 before its route
      -
      - 120 router markers
+   * - `r10 <r10_eco_signoff.rst>`_
+     - 3c18f89
+     - GDS and whole sign-off (SIGNOFF FAIL, 20 passed)
+     - 3
+     - 82,761 placed
+     - 29,070 (routed, with macros and taps)
+     - +12.66
+     - 0
+     - +4.86
+     - 0
+     - 0 router markers
+   * - `r11 <r11_signoff_pass.rst>`_
+     - e5ae70a
+     - GDS and whole sign-off (SIGNOFF PASS, 28 passed)
+     - 3
+     - 82,761 placed
+     - 29,070 (routed, with macros and taps)
+     - +12.66
+     - 0
+     - +4.86
+     - 0
+     - 0 router markers, 0 judged DRC

@@ -12,39 +12,44 @@ whose LEF, Liberty and simulation model are part of this repository.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed design of run r05: the PHY (orange) on the west
-edge with its keep-out ring, the nine stream buffers in a north and a south
-row, the four FFT banks around the butterfly datapath and the two weight banks
-in the north-east.
+The picture shows the cells of the finished database of run r11 (fill left
+out): the PHY (orange) on the west edge with its keep-out ring, the nine
+stream buffers in a north and a south row, the four FFT banks around the
+butterfly datapath and the two weight banks in the north-east.
 
 ## Targets and results
 
+Every figure comes from run r11, `make signoff` at commit e5ae70a from a
+clean build (`runs/r11_signoff_pass.rst`), unless the row names another run.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.240 ns | -40.9 ps in sign-off (6 endpoints); the ECO stage reads -40.88 ps and repairs it to +13.04 ps before its route | r05, a3c7245; r09, 0dcb664 |
-| hold at SS, TT and FF | no violation | -7.6 ps at FF in func (39 SRAM write pins), -15.9 ps at FF in shift (48 endpoints) | r05, a3c7245 |
-| throughput | one symbol per 6,720 cycles | 3,715 cycles between symbols (`FIGURE symbol_cycles`) | r05 sign-off, a3c7245 |
-| latency without contention | at most 3,800 cycles | 3,727 cycles (`FIGURE latency_cycles`) | r05 sign-off, a3c7245 |
-| size | about 52,000 cells, `STREAMS` nearest | 75,432 cells at 3 streams, 79,489 at 4 | r01, 4d2a7d6 |
-| outline | 1.6:1 at 52% utilization, fixed at RTL freeze | 298.080 x 186.300 um, 52.1% of the core in the routed design | r05, a3c7245 |
-| PHY | west edge, within 20 um of the middle, 5 um ring | passes the floorplan check on the routed database | r05, a3c7245 |
-| east pins | neighbours' order, M4 and M6 | passes the floorplan check | r05, a3c7245 |
-| signal layers | M1 to M7 | M2 to M7 routed, no signal layer open over the PHY | r05, a3c7245 |
-| SLVT share | at most 25% of cells | 15.3% | r05, a3c7245 |
-| static IR drop | 3% a rail, 1.5% at the PHY's pins | 1.00% worst rail; 0.91% (VDD) and 1.00% (VSS) at the PHY's pins | r05, a3c7245 |
-| scan | eight chains, balanced within ten flops | 8 chains of 786 to 787 flops, shift simulation passes, PHY enable low throughout | r05, a3c7245 |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | r05 sign-off, a3c7245 |
-| power | (no limit) | 76.1 mW at TT on the workload, 64.3 mW of it the macros' stated power | r05, a3c7245 |
-
-The design is not signed off. Only `signoff run signoff/pasodoble_feq.toml`
-ending in SIGNOFF PASS signs it off. Its first whole run, on the routed
-database of r05, ended SIGNOFF FAIL with 21 checks passed and eight failed;
-every failed check stands in `signoff/pending` with its figure and cause.
-`runs/runs.rst` lists every run, and `runs/r05_frozen_outline.rst` gives the
-whole result. The design is one flat level, so sign-off's timing is already
-flat timing.
+| core clock, setup at SS | 1.240 ns | +12.66 ps in sign-off (func, SS); shift +801 ps | r11, e5ae70a |
+| hold at SS, TT and FF | no violation | +4.86 ps at FF (worst of both modes), +10.99 ps at TT, +17.17 ps at SS | r11, e5ae70a |
+| throughput | one symbol per 6,720 cycles | 3,715 cycles between symbols (`FIGURE symbol_cycles`) | r11, e5ae70a |
+| latency without contention | at most 3,800 cycles | 3,727 cycles (`FIGURE latency_cycles`); 10,633 under contention | r11, e5ae70a |
+| size | about 52,000 cells, `STREAMS` nearest | 75,750 cells after synthesis at 3 streams, 70,347 without buffers and ties; 79,489 at 4 streams | r11, e5ae70a; r01, 4d2a7d6 |
+| outline | 1.6:1 at 52% utilization, fixed at RTL freeze | core 298.080 x 186.300 um, 52.35% of it used in the routed design | r11, e5ae70a |
+| PHY | west edge, within 20 um of the middle, 5 um ring | passes the floorplan check on the finished database | r11, e5ae70a |
+| east pins | neighbours' order, M4 and M6 | passes the floorplan check | r11, e5ae70a |
+| signal layers | M1 to M7 | M2 to M7 routed (636,896 um, 900,697 vias), no signal layer open over the PHY, no router violation | r11, e5ae70a |
+| clock tree | port registers balanced | `core_clk` port registers 355.3 to 367.2 ps at SS (own report), port skew 27.5 ps in sign-off (at most 62) | r11, e5ae70a |
+| SLVT share | at most 25% of cells | 12,662 of 82,761, 15.3% | r11, e5ae70a |
+| static IR drop | 3% a rail, 1.5% at the PHY's pins | 0.91% (VDD) and 1.00% (VSS), worst at the PHY's pins | r11, e5ae70a |
+| scan | eight chains, balanced within ten flops | 8 chains of 786 to 787 flops, shift simulation passes, PHY enable low at all 1,722 cycles | r11, e5ae70a |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | r11, e5ae70a |
+| power | (no limit) | 76.1 mW at TT on the workload, 64.2 mW of it the macros' stated power | r11, e5ae70a |
 
 ## Status
+
+The design is signed off: `signoff run signoff/pasodoble_feq.toml` on the
+finished database of r11 ended `SIGNOFF PASS` with 28 checks passed and
+frozen, antenna, rebuilt, levels, faults and record not applicable, and the
+run recorded its figures in `runs/signoff.csv`, which the sign-off command
+writes (`make signoff SIGNOFF_FLAGS=--record`) and its record check compares
+with later runs. Both modes were timed at SS,
+TT and FF. The design is one flat level, so sign-off's timing is already
+flat timing. `runs/runs.rst` lists every run.
 
 RTL freeze is declared in the plan (section RTL freeze), with the outline
 derived from the first full pass: 298.080 um by 186.300 um. One RTL change
@@ -55,33 +60,41 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
 `doc/design_review.rst`), the reference model and its vectors, the full RTL,
 the PHY views, the testbench with twelve runs (all pass), constraints for both
 modes, the flow from synthesis to GDS (`make gds`) and `make signoff`, which
-runs the whole sign-off and the project's own scripts:
+rebuilds everything, runs the whole sign-off and the project's own scripts.
+In r11 it ended with all 12 of its steps passing:
 
-| script | make target | result on r05 |
+| script | make target | result on r11 |
 |---|---|---|
-| scan shift simulation through every chain, PHY enable watched | `scan-shift`, `scan-shift-fails` | passes; fails on a cut chain and on a tied enable |
+| scan shift simulation through every chain, PHY enable watched | `scan-shift`, `scan-shift-fails` | passes; fails on a cut chain and on an ungated enable |
 | four-state reset simulation (Icarus) | `four-state`, `four-state-fails` | passes; fails on a clock gate without the reset |
 | floorplan, scan, utilization, outline and SLVT check | `final-floorplan-check`, `floorplan-check-fails` | 14 items pass; the spoiled twin fails 8 |
 | static drop at the PHY's supply pins | `phy-drop`, `phy-drop-fails` | passes; fails with the pins 15 mV lower |
+| reference model self-check, SRAM model test | `check-model`, `check-model-fails`, `sram-model` | pass; the broken model fails 2 of 7 |
 
-Open, each listed in `signoff/pending`:
+The flow after detailed routing: an ECO stage in each mode on extracted
+parasitics (port buffers, slew, setup and hold repair, legalizing only new
+and resized cells, rerouting changed nets), then a Vt swap stage for what
+the ECO may not buffer: hold on the synchronizer nets, which are kept free
+of buffers, and slew left after the ECO's route. Sign-off's scan ports get a
+0.1 ns budget in func (`constraints/func_scan.sdc`), where they carry no data.
 
-- Setup and hold after routing. The flow now ends with an ECO stage in each
-  mode on extracted parasitics, whose reading equals sign-off's. On the r05
-  database (run r09) it repaired setup to +13.04 ps and hold to +5.01 ps
-  before its route, but its detailed route stopped at two of r05's faulty
-  north pins, so no sign-off run has judged an ECO result yet.
-- `make signoff` has not yet run end to end on the flow as it now stands
-  (two-track north pins, ECO stages, the PHY enable change).
-- The north pins. In r05 each stood across its layer and left three
-  rectangle-only markers where the router joined it, and one net stayed open.
-  In r07 they were M6 bars on the top track, where no via fits, and detailed
-  routing found no path to them. They now stand two tracks tall, and a
-  detailed route of r07's global route with pins so drawn (r08) ended with no
-  violation; no full pass has run with them yet.
-- The PHY enable glitch in the gate-level simulation, fixed in the RTL but
-  not yet through the flow.
-- `runs/signoff.csv` is written by the first run that records.
+Open:
+
+- The size: the locked planned size (104,000 cells) is twice the
+  requirements' 52,000, so the size check passes at up to 156,000. The design
+  is about 35% over 52,000 (20 real 16 x 16 multipliers, mapped without the
+  kit's adder cells for speed); listed in `signoff/pending` as the project's
+  own item.
+- The ECO's detailed route can stop with DRT-1231 (a pin with no access point)
+  on a net that it did not touch. The ECO script then routes again in the
+  same session with that cell's nets cleared, which a trial showed not to
+  converge (runs/r10); a retry in a fresh session did. r10 and r11 did not
+  meet DRT-1231.
+- Sign-off's equivalence of RTL and netlist (check rtl) is not a full proof at
+  four of 20,855 compare points (`u_wt.held_subframe`), which rest on 20,000
+  random cycles.
+- Sign-off's DRC ran the deck on 124 of the die's 620 windows; 102,234 markers
+  of 19 rules that stock blocks break too are not judged by it.
 
 Weaknesses seen outside sign-off: run on the RTL from random starts (60
 seeds), the assertions in `fft_ctrl`, `eq_pack` and `stream_buf` fire at 1 ns
@@ -106,7 +119,7 @@ and the installed sign-off command `signoff`, which judges the design.
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make detail-place` | the flow from synthesis through detailed placement |
 | `make gds` | the flow on to scan chains, clock trees, routing, the ECO stages in each mode, fill and GDS |
-| `make signoff` | every result from a clean checkout, the whole sign-off and the own scripts |
+| `make signoff` | every result from a clean checkout, the layout picture, the whole sign-off and the own scripts; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | the floorplan and scan targets on the placed database |
 | `make model` | regenerates `tests/cases` from the reference model |
@@ -114,6 +127,7 @@ and the installed sign-off command `signoff`, which judges the design.
 | `make scan-shift`, `make phy-drop` | the scan shift simulation on the routed netlist, and the drop at the PHY's supply pins from the last sign-off run |
 
 `build/` holds every result and is not committed. On eight threads the flow
-took about 2 hours 10 minutes to GDS in r05 (synthesis 7 minutes, placement to
-global route 30, detailed route 70), and the whole sign-off run 62 minutes
-with six jobs; the ECO stages add one detailed route each.
+took 1 hour 16 minutes to GDS in r11 (synthesis and placement 7 minutes,
+clock trees to global route 12, the detailed route stage 27, the two ECO stages 27),
+and the whole sign-off run 29 minutes with six jobs. The same run took 2 hours
+23 minutes to the ECO's database in r10 on a slower host.
