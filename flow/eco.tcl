@@ -106,36 +106,5 @@ global_connect
 set_routing_layers -signal M2-M7 -clock M4-M7
 write_db build/flow/${output}_placed.odb
 
-# The router can stop on a pin of an unchanged cell that has no access
-# point (DRT-1231), when a region around it is ripped up. The nets of that
-# cell lose their wires, and the route starts again, a few times at most.
-set attempt 1
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc build/flow/${output}_drc.rpt -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt == 4 || [llength $pins] == 0} {
-    error "eco $mode: detailed route stopped: $message"
-  }
-  foreach {line pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      error "eco $mode: no cell for pin $pin"
-    }
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco $mode: attempt $attempt stopped at $pin, net [$net getName] routed again"
-      }
-    }
-  }
-  incr attempt
-}
-check_antennas -report_file build/flow/${output}_antennas.rpt
-
-write_db build/flow/$output.odb
+file delete build/flow/${output}_cleared.txt
+source flow/eco_route.tcl

@@ -135,17 +135,26 @@ $(flow_build)/detail_route.odb: $(flow_build)/detail_route.key
 	$(flow_openroad) -log $(flow_build)/detail_route.log flow/detail_route.tcl
 
 # repair on the routed design with extracted parasitics, one mode a session
-flow_eco := flow/eco.tcl flow/spef.tcl flow/extraction.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(flow_views)
+flow_eco := flow/eco.tcl flow/eco_route.tcl flow/spef.tcl flow/extraction.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(flow_views)
+# The ECO routes in the session that edits. Where the router stops on a pin
+# with no access point (status 3), a session of its own routes again, three
+# times at most.
+flow_eco_run = ECO_MODE=$(1) $(flow_openroad) -log $(flow_build)/eco_$(1).log flow/eco.tcl; status=$$?; \
+  for retry in 1 2 3; do \
+    [ $$status -eq 3 ] || break; \
+    ECO_MODE=$(1) ECO_RETRY=$$retry $(flow_openroad) -log $(flow_build)/eco_$(1)_retry$$retry.log flow/eco_route.tcl; status=$$?; \
+  done; \
+  exit $$status
 $(eval $(call flow_key,eco_func,$(flow_build)/detail_route.odb $(flow_eco)))
 $(eval $(call flow_key,eco,$(flow_build)/eco_func.odb $(flow_eco)))
 
 $(flow_build)/eco_func.odb: $(flow_build)/eco_func.key
 	SPEF_STAGE=detail_route $(flow_openroad) -log $(flow_build)/detail_route_spef.log flow/spef.tcl
-	ECO_MODE=func $(flow_openroad) -log $(flow_build)/eco_func.log flow/eco.tcl
+	$(call flow_eco_run,func)
 
 $(flow_build)/eco.odb: $(flow_build)/eco.key
 	SPEF_STAGE=eco_func $(flow_openroad) -log $(flow_build)/eco_func_spef.log flow/spef.tcl
-	ECO_MODE=shift $(flow_openroad) -log $(flow_build)/eco_shift.log flow/eco.tcl
+	$(call flow_eco_run,shift)
 
 # the last misses mended by cells of another Vt, one mode a session
 $(eval $(call flow_key,vt_swap,$(flow_build)/eco.odb flow/vt_swap.tcl $(flow_eco)))

@@ -154,3 +154,14 @@ decided something is linked from the first column.
      - +4.86
      - 0
      - 0 router markers, 0 judged DRC
+   * - `r12 <r12_eco_retry.rst>`_
+     - r11's build with the ECO retry of this record
+     - GDS (ECO stages and later again)
+     - 3
+     - 82,761 placed
+     - 29,070 (routed, with macros and taps)
+     - +12.66
+     - 0
+     - +4.86
+     - 0
+     - 0 router markers

@@ -49,7 +49,10 @@ run recorded its figures in `runs/signoff.csv`, which the sign-off command
 writes (`make signoff SIGNOFF_FLAGS=--record`) and its record check compares
 with later runs. Both modes were timed at SS,
 TT and FF. The design is one flat level, so sign-off's timing is already
-flat timing. `runs/runs.rst` lists every run.
+flat timing. Run r12 repeated the ECO stages and all after them with the
+ECO's retry in a session of its own, and gave databases byte for byte those
+of r11, so its sign-off stands for the flow as it now is. `runs/runs.rst`
+lists every run.
 
 RTL freeze is declared in the plan (section RTL freeze), with the outline
 derived from the first full pass: 298.080 um by 186.300 um. One RTL change
@@ -86,10 +89,11 @@ Open:
   kit's adder cells for speed); listed in `signoff/pending` as the project's
   own item.
 - The ECO's detailed route can stop with DRT-1231 (a pin with no access point)
-  on a net that it did not touch. The ECO script then routes again in the
-  same session with that cell's nets cleared, which a trial showed not to
-  converge (runs/r10); a retry in a fresh session did. r10 and r11 did not
-  meet DRT-1231.
+  on a net that it did not touch. The attempt then lists the stopping cells
+  and ends, and a session of its own routes again with those cells' nets
+  cleared (`flow/eco_route.tcl`, run r12). That retry routed clean when run by
+  hand on r11's func ECO; the branch that ends an attempt has not met
+  DRT-1231 in a run, so it has not been seen to run.
 - Sign-off's equivalence of RTL and netlist (check rtl) is not a full proof at
   four of 20,855 compare points (`u_wt.held_subframe`), which rest on 20,000
   random cycles.
