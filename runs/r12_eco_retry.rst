@@ -24,6 +24,12 @@ final database and netlist were byte for byte r11's, and the GDS differed
 only in its time stamps (KLayout's layout comparison found them identical),
 so sign-off's inputs are r11's.
 
+``signoff run signoff/pasodoble_feq.toml`` on r12's build at commit 10e06e5
+(six jobs, 28 minutes) ended ``SIGNOFF PASS pasodoble_feq: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``. Its record check
+passed 18 of 18 items against ``runs/signoff.csv`` from r11, and every
+figure equalled r11's.
+
 The retry branch was run once by hand, on four threads, on r11's placed func
 ECO database with one cell listed (``u_eq.u_buffer.entry[3][32]``, the cell
 at which the r08 trial had stopped): its five nets, one of them a clock

@@ -155,8 +155,8 @@ decided something is linked from the first column.
      - 0
      - 0 router markers, 0 judged DRC
    * - `r12 <r12_eco_retry.rst>`_
-     - r11's build with the ECO retry of this record
-     - GDS (ECO stages and later again)
+     - 10e06e5 (ECO retry), from r11's build
+     - GDS (ECO stages and later again) and whole sign-off (SIGNOFF PASS, 29 passed)
      - 3
      - 82,761 placed
      - 29,070 (routed, with macros and taps)

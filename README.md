@@ -51,7 +51,9 @@ with later runs. Both modes were timed at SS,
 TT and FF. The design is one flat level, so sign-off's timing is already
 flat timing. Run r12 repeated the ECO stages and all after them with the
 ECO's retry in a session of its own, and gave databases byte for byte those
-of r11, so its sign-off stands for the flow as it now is. `runs/runs.rst`
+of r11. A whole sign-off run on r12 at commit 10e06e5 ended `SIGNOFF PASS`
+with 29 checks passed, its record check among them, against the figures
+that r11 recorded. `runs/runs.rst`
 lists every run.
 
 RTL freeze is declared in the plan (section RTL freeze), with the outline
@@ -78,7 +80,11 @@ The flow after detailed routing: an ECO stage in each mode on extracted
 parasitics (port buffers, slew, setup and hold repair, legalizing only new
 and resized cells, rerouting changed nets), then a Vt swap stage for what
 the ECO may not buffer: hold on the synchronizer nets, which are kept free
-of buffers, and slew left after the ECO's route. Sign-off's scan ports get a
+of buffers, and slew left after the ECO's route. No antenna repair runs:
+the kit's technology LEF has no antenna rules, so `check_antennas` after
+each route finds nothing to repair, and sign-off's antenna check is not
+applicable for the same reason. The finish stage fills every row and streams
+the GDS from the final database. Sign-off's scan ports get a
 0.1 ns budget in func (`constraints/func_scan.sdc`), where they carry no data.
 
 Open:
