@@ -47,14 +47,13 @@ finished database of r11 ended `SIGNOFF PASS` with 28 checks passed and
 frozen, antenna, rebuilt, levels, faults and record not applicable, and the
 run recorded its figures in `runs/signoff.csv`, which the sign-off command
 writes (`make signoff SIGNOFF_FLAGS=--record`) and its record check compares
-with later runs. Both modes were timed at SS,
-TT and FF. The design is one flat level, so sign-off's timing is already
-flat timing. Run r12 repeated the ECO stages and all after them with the
-ECO's retry in a session of its own, and gave databases byte for byte those
-of r11. A whole sign-off run on r12 at commit 10e06e5 ended `SIGNOFF PASS`
-with 29 checks passed, its record check among them, against the figures
-that r11 recorded. `runs/runs.rst`
-lists every run.
+with later runs. Both modes were timed at SS, TT and FF. The design is one
+flat level, so sign-off's timing is already flat timing. Run r12 repeated the
+ECO stages and all after them with the ECO's retry in a session of its own,
+and gave databases byte for byte those of r11. A whole sign-off run on r12 at
+commit 10e06e5 ended `SIGNOFF PASS` with 29 checks passed, its record check
+among them, against the figures that r11 recorded. `runs/runs.rst` lists every
+run.
 
 RTL freeze is declared in the plan (section RTL freeze), with the outline
 derived from the first full pass: 298.080 um by 186.300 um. One RTL change
@@ -91,8 +90,8 @@ Open:
 
 - The size: the locked planned size (104,000 cells) is twice the
   requirements' 52,000, so the size check passes at up to 156,000. The design
-  is about 35% over 52,000 (20 real 16 x 16 multipliers, mapped without the
-  kit's adder cells for speed); listed in `signoff/pending` as the project's
+  is 35% over 52,000 by sign-off's count and 46% by synthesis' (20 real
+  16 x 16 multipliers, mapped without the kit's adder cells for speed); listed in `signoff/pending` as the project's
   own item.
 - The ECO's detailed route can stop with DRT-1231 (a pin with no access point)
   on a net that it did not touch. The attempt then lists the stopping cells
