@@ -918,4 +918,5 @@ One change has followed. Sign-off's gate-level simulation of r05 failed the
 enable register started at 1 and the reset synchronizer's output at 0, so the
 PHY ``enable`` pin rose for zero time before the asynchronous set of the
 synchronizer, and the PHY model counted one rise too many. The pin is now also
-ANDed with ``core_rst_n``.
+ANDed with ``core_rst_n``. With it, sign-off's gate-level simulation passes in
+run r11 (*r11: a clean build to SIGNOFF PASS*).
