@@ -92,3 +92,9 @@ max = 6720
 [[goal]]
 figure = "bench_latency_cycles"
 max = 3800
+
+# outline fixed at RTL freeze: core 298.080 x 186.300 um (1.6:1 at 52%),
+# die 302.400 x 190.624 um
+[[goal]]
+figure = "die_area_um2"
+max = 57650
