@@ -77,7 +77,8 @@ module wt_store
   end
 
   // held subframe per stream and bank, indexed by stream * 2 + bank
-  logic [3:0]           held_subframe [2*STREAMS];
+  // a slot's bank is its subframe's lowest bit, so only bits 3 to 1 are held
+  logic [3:1]           held_subframe [2*STREAMS];
   logic [2*STREAMS-1:0] written;
   logic [2*STREAMS-1:0] complete;
 
@@ -91,7 +92,7 @@ module wt_store
   logic [SLOT_W-1:0] match_slot;
 
   assign match_slot = SLOT_W'({engine_stream, engine_subframe[0]});
-  assign wt_match = (32'(engine_stream) < STREAMS) && written[match_slot] && complete[match_slot] && held_subframe[match_slot] == engine_subframe;
+  assign wt_match = (32'(engine_stream) < STREAMS) && written[match_slot] && complete[match_slot] && held_subframe[match_slot] == engine_subframe[3:1];
 
   // header acceptance
   logic [2:0]        head_stream;
@@ -107,7 +108,7 @@ module wt_store
   assign head_subframe = head[7:4];
   assign head_bank = head_subframe[0];
   assign head_slot = SLOT_W'({head_stream, head_bank});
-  assign head_held = held_subframe[head_slot];
+  assign head_held = {held_subframe[head_slot], head_bank};
   assign header_known = (32'(head_stream) < STREAMS) && (head_subframe <= 4'd9);
 
   always_comb begin
@@ -175,7 +176,7 @@ module wt_store
 
   always_ff @(posedge clk) begin
     if (state == EXPECT_HEADER && pop && header_known) begin
-      held_subframe[head_slot] <= head_subframe;
+      held_subframe[head_slot] <= head_subframe[3:1];
       set_stream <= head_stream;
       set_bank <= head_bank;
       set_word <= '0;
