@@ -5,7 +5,7 @@ signoff_cores := 6
 python := /usr/bin/python3
 
 .PHONY: all ci signoff signoff-run final-floorplan-check scan-shift scan-shift-fails phy-drop phy-drop-fails function early \
-  check-model check-model-fails sram-model four-state four-state-fails model clean
+  check-model check-model-fails sram-model four-state four-state-fails model phy-interface phy-interface-fails worst-paths clean
 
 all: ci
 
@@ -62,7 +62,7 @@ ci:
 # every result from a clean checkout to GDS, the whole sign-off and the own
 # scripts, each counted as in ci
 signoff_steps := signoff-run check-model check-model-fails sram-model four-state four-state-fails \
-  final-floorplan-check floorplan-check-fails scan-shift scan-shift-fails phy-drop phy-drop-fails
+  final-floorplan-check floorplan-check-fails scan-shift scan-shift-fails phy-drop phy-drop-fails phy-interface phy-interface-fails
 
 signoff: gds doc/layout.png
 	@passed=0; failed=0; \
@@ -95,6 +95,24 @@ phy-drop:
 
 phy-drop-fails:
 	if $(python) flow/check_phy_drop.py build/signoff/pasodoble_feq/ir --spoil-mv 15; then echo "the drop check passed 15 mV more"; exit 1; fi
+
+# the PHY's data, tag and valid paths and the word FIFO crossing, timed a
+# corner a session on sign-off's parasitics, and the same check failing with
+# every slack 5 ns less
+phy-interface:
+	@mkdir -p build/phy_interface
+	for corner in SS FF; do \
+	  PHY_CORNER=$$corner PHY_SPEF=build/signoff/pasodoble_feq/parasitics/$$corner.spef \
+	    openroad -no_init -exit -threads 4 flow/phy_interface.tcl > build/phy_interface/$$corner.log 2>&1 || exit 1; \
+	done
+	$(python) flow/phy_interface.py build/phy_interface
+
+phy-interface-fails:
+	if $(python) flow/phy_interface.py build/phy_interface --spoil-ps 5000; then echo "the PHY interface check passed 5 ns less slack"; exit 1; fi
+
+# the worst paths and port paths of the last sign-off run, for the run record
+worst-paths:
+	$(python) flow/worst_paths.py build/signoff/pasodoble_feq/timing > build/worst_paths.rst
 
 clean:
 	rm -rf build/*
