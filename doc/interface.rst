@@ -436,6 +436,143 @@ The link comes up once the PHY locks, and each context starts at the next
 frame mark of its stream. Weight sets may be sent at any time after reset.
 
 
+Power-on and reset
+==================
+
+Flops behind a reset synchronizer (``rst_sync``) are reset synchronously or
+not at all. The two flops of the synchronizer are set asynchronously by the low level of
+its reset input, so its output is high from power-on for as long as that input
+is low. An output register shows its reset value from the first rising edge
+of its clock, at which the synchronizer output is already high, and holds its
+power-up state before that edge. ``wt_ready``, ``rs_valid``, ``eq_valid`` and
+the PHY ``enable`` pin are also gated by the reset itself and are low without
+a clock edge.
+
+Reset sources
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - what the source must do at power-on
+   * - ``core_rst_n``
+     - Low from power-on. It stays low until ``core_clk`` has given at least
+       eight rising edges and ``ring_clk`` at least two rising edges with
+       ``ring_rst_n`` low. It may then rise at any time.
+   * - ``ring_rst_n``
+     - Low from power-on, for at least two rising edges of ``ring_clk``. It may
+       rise before or after ``core_rst_n``.
+   * - PHY domain
+     - Internal, without a pin. The domain is in reset while ``core_rst_n`` is
+       low, while ``CTRL`` bit 0 is 0 and while the link is in state DOWN, so
+       it needs nothing beyond ``core_rst_n``.
+
+The rule on ``ring_clk`` is needed because the ring node's request to the core
+domain has no defined value before the node's first clock edge in ring reset.
+If core reset ended before that edge, the core could perform a register read
+or write taken from that power-up state. Eight core cycles are shorter than
+one ``ring_clk`` period, so the core rule alone does not cover it.
+
+``scan_mode`` and ``scan_en`` are held at 0. The other inputs may take any
+value while their domain is in reset and are ignored. ``ring_in_frame`` must
+be low for at least one ``ring_clk`` cycle before the first frame, because the
+node joins the ring only at a gap.
+
+The PHY domain is clocked by the word clock, which runs only while ``enable``
+is high. Its capture valid bit and FIFO write pointer therefore keep their
+power-up state through core reset and are reset at the first edges of the
+word clock after ``CTRL`` bit 0 is set. The FIFO read side is held at
+zero until the link is up, so that state does not reach the core. The domain
+leaves reset as stated in *First cycle after each reset*.
+
+Outputs
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - port
+     - value
+     - from
+     - until
+   * - ``wt_ready``
+     - 0
+     - power-on, without a clock edge
+     - the end of core reset and one cycle more
+   * - ``rs_valid``, ``eq_valid``
+     - 0
+     - power-on, without a clock edge
+     - the first word of a symbol, which needs the link up and a complete
+       window
+   * - ``rs_last``, ``eq_last``
+     - 0
+     - the first rising edge of ``core_clk``
+     - the end of core reset, after which they have meaning only while
+       ``rs_valid`` or ``eq_valid`` is high
+   * - ``rs_data``, ``eq_data``
+     - not defined
+     -
+     - defined only while ``rs_valid`` or ``eq_valid`` is high
+   * - ``ring_out_frame``
+     - 0
+     - the first rising edge of ``ring_clk``
+     - the first frame that passes the node, or its first response
+   * - ``ring_out_data``
+     - not defined
+     -
+     - defined only while ``ring_out_frame`` is high
+   * - ``scan_out``
+     - not defined
+     -
+     - carries data only in mode ``shift``
+   * - PHY ``enable``
+     - 0
+     - power-on, without a clock edge
+     - ``CTRL`` bit 0 is set after core reset has ended
+   * - PHY ``cfg``
+     - 0
+     - the first rising edge of ``core_clk``
+     - a write to ``PHY_CFG``
+
+Before the edge in the third column an output holds its power-up state and is
+not defined. Core and ring reset end as stated in *First cycle after each
+reset*, which also gives the accesses allowed in the first cycle after each.
+
+Simulation
+----------
+
+``rst_sync`` sets its flops on the falling edge of the reset input, which is
+how synthesis reads an asynchronous set, so a simulation sets them only when
+the input falls. A reset input that starts low at time zero never falls. Its
+synchronizer then sets only at its first clock edge, and the registers and
+assertions of the domain see their power-up state for one cycle more than in
+silicon. A simulation of the RTL therefore drives ``core_rst_n`` and
+``ring_rst_n`` high at time zero and low before the first edge of either
+clock, which sets both synchronizers as the level does at power-on. Outputs
+are judged from that fall.
+
+The PHY-domain reset cannot be applied this way, because its input is internal
+and is usually low from time zero. The RTL sets its synchronizer at the first
+rising edge of the word clock, one edge later than silicon. Only the FIFO write
+pointer and one FIFO entry can change at that edge. The pointer is cleared at
+the next edge while the read side is still held, so no port shows the
+difference.
+
+``make random-start`` runs this power-on from 1,000 random starts, in which all
+flops, latches and memories start at random values, the clocks start at random
+phases and the reset lengths are drawn within the rules above. It checks the
+outputs against the table, that the core performs no register access that the
+ring master did not send, an ``ID`` read whose first byte enters in the first
+cycle after ring reset, a weight header offered in the first cycle after core
+reset, and that the link comes up. ``make random-start-fails`` applies the
+resets in two forbidden ways (inputs that start low and never fall, and a
+``ring_clk`` that starts after core reset has ended) and passes only if both
+fail.
+
+
 Concurrent requests
 ===================
 

@@ -273,6 +273,7 @@ module pasodoble_feq
 
     stream_buf u_buf (
       .clk      (core_clk),
+      .rst      (core_rst),
       .wr_en    (wr_en),
       .wr_macro (wr_macro),
       .wr_row   (wr_row),

@@ -98,8 +98,10 @@ module phy_rx
   end
 
   // the read pointer is sampled across domains here, which only a simulator can do
+  // phy_arst_n low counts as reset too, because a simulation sets the synchronizer only
+  // on its falling edge, which an input low from power-on never gives.
   fifo_overflow: assert property (
-    @(posedge phy_clk) phy_rst || !capture_valid || (write_binary - read_pointer) != 4'd8
+    @(posedge phy_clk) !phy_arst_n || phy_rst || !capture_valid || (write_binary - read_pointer) != 4'd8
   );
 
 endmodule

@@ -2,6 +2,7 @@ module stream_buf
   import feq_pkg::*;
 (
   input  logic             clk,
+  input  logic             rst,
 
   input  logic             wr_en,
   input  logic [1:0]       wr_macro,
@@ -40,8 +41,9 @@ module stream_buf
 
   assign rd_data = read_select[1] ? macro_data[2] : (read_select[0] ? macro_data[1] : macro_data[0]);
 
+  // context and engine registers hold their power-up state until the first edge of reset
   port_collision: assert property (
-    @(posedge clk) !(wr_en && rd_en && wr_macro == rd_macro)
+    @(posedge clk) disable iff (rst) !(wr_en && rd_en && wr_macro == rd_macro)
   );
 
 endmodule
