@@ -75,7 +75,8 @@ port              dir    width  use
 ``rf_rx_n``       in     2      lanes to ``u_phy/rx_n``, no timing constraint
 ================  =====  =====  ==================================================
 
-The lane pins sit on the west edge within the PHY's span (y 72.5 to 127.5 um).
+The lane pins sit on the west edge within the PHY's span (y 67.8 to 122.8 um in
+the die, 65.7 to 120.7 um in the core).
 
 
 East transfers

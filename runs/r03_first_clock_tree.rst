@@ -1,6 +1,6 @@
-==========================================
+===========================================
 r03: scan chains, clock trees, global route
-==========================================
+===========================================
 
 The first pass past detailed placement started from the r02 database (RTL of
 commit b478c83, ``STREAMS`` 3) and ran the new stages on eight threads: scan
@@ -52,13 +52,13 @@ Global route found no overflow on any layer (18.5% of the capacity used, M2
 added 97 buffers for slew and 1,083 hold buffers. After legalization and
 incremental routing:
 
-==============================  =============  ==================================
-item                            result         worst endpoint
-==============================  =============  ==================================
-setup WNS / TNS at SS           -15.92 / -56.4 ``u_wt.held_subframe[2][2]``
-hold WNS / TNS at FF            -20.91 / -150  buffer macro 2 of stream 2, ``wd_in``
-``core_clk`` skew at SS         138.6 ps       port registers within 16.9 ps
-==============================  =============  ==================================
+==============================  ===============  ==================================
+item                            result           worst endpoint
+==============================  ===============  ==================================
+setup WNS / TNS at SS           -15.92 / -56.4   ``u_wt.held_subframe[2][2]``
+hold WNS / TNS at FF            -20.91 / -150    buffer macro 2 of stream 2, ``wd_in``
+``core_clk`` skew at SS         138.6 ps         port registers within 16.9 ps
+==============================  ===============  ==================================
 
 Detailed route
 --------------

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 r05: frozen outline, first GDS and sign-off
-==========================================
+===========================================
 
 The run went through ``make gds`` on eight threads from the netlist of r04
 (75,432 cells), with the flow of commit a3c7245: the frozen outline of 298.080
