@@ -123,6 +123,26 @@ pin of the PHY is the ``CTRL`` enable bit ANDed with NOT ``scan_mode`` and with
 the released core reset. Shifting the configuration registers therefore does
 not reach the PHY, whose ``cfg`` pins may toggle while it is off.
 
+Clock gates
+-----------
+
+Two ``clk_gate`` instances gate ``core_clk``. The engine clock (``u_fft``) is
+enabled while the engine is busy, in the cycle of a grant and in reset. The
+equalizer's datapath clock (``u_eq``) is enabled while a readout is active,
+in the cycle of the FFT's done pulse and in reset.
+
+With ``scan_en`` low both clocks must stop while the engine is idle. Let edge
+A be the ``core_clk`` edge at which the later of a symbol's two last words
+(``rs_last`` and ``eq_last``) is taken at the east ports. The equalizer clock
+then has no rising edge from edge A + 1 until the edge that takes the next
+done pulse of the FFT. The engine clock has none from edge A + 2 until the
+edge that takes the next grant. It still rises at edge A + 1, at which the
+engine leaves its busy state.
+
+Neither this rule nor the chip enable rules of the buffer macros (in *Stream
+buffers*, *Banks and schedule* and *Interpolation*) shows at a port. The
+testbench sees only the ports and does not check them.
+
 Resets
 ------
 
@@ -257,6 +277,12 @@ engine's ``loaded`` pulse for its stream, which follows the last read of the
 load pass, and it counts as unloaded until then. A stream holds at most one
 ready symbol, because the next symbol reaches the ready one's first macro
 before it can complete.
+
+A buffer macro's chip enable (``ce``) is asserted only in a cycle that writes
+a word into that macro or reads one of its rows for the load pass. The load
+pass reads rows 0 to 255 of the symbol's first and second macro once each.
+Each loaded symbol therefore enables these two macros without a write in
+exactly 256 cycles each, and the stream's third macro in none.
 
 Overrun
 -------
@@ -401,6 +427,12 @@ cycle.
 After the FFT the equalizer reads word k (the address is digit-reversed in
 ``fft_ctrl``) and receives it three cycles after the request.
 
+A bank's chip enable is asserted only at an engine clock edge that reads or
+writes the bank in this schedule. For each symbol every bank is written at
+1,536 edges (256 in the radix-2 pass and 256 in each radix-4 pass), read at
+1,280 edges in the radix-4 passes and read once for each readout word that it
+holds. The 601 readout words lie 150, 150, 151 and 150 in banks 0 to 3.
+
 Loop depth
 ----------
 
@@ -460,6 +492,14 @@ component::
 The coefficients are (5.5 - j) / 12 or (j - 5.5) / 12 in units of 1/256,
 the distance to the centre in resource blocks. Since c[j] / 256 < 0.5, w lies
 between w_b and w_n, and the 17-bit difference needs no saturation.
+
+The weights of a symbol come from the bank chosen when its readout starts
+(see *Bank choice*) in 52 reads of rows stream x 50 to stream x 50 + 51. The
+first read follows the FFT's done pulse by one cycle and the second follows
+the first. One more follows each step of the readout from an odd-numbered
+resource block into the next. The last two rows lie beyond the stream's 50
+words. A weight bank's chip enable is asserted only for these reads and for
+the writes of set words that arrive on ``wt_*``.
 
 Equalization
 ------------
@@ -575,6 +615,34 @@ edges are counted in ``ERR_COUNT``.
 
 Sizes and margins
 =================
+
+Standard cells
+--------------
+
+The planned size is the synthesized count at ``STREAMS`` = 3, which replaces
+the requirements' estimate of about 52,000 cells. It is 75,750 standard cells
+from the flow's flat synthesis in run r11, without the SRAM and PHY macros.
+Nothing is padded or cut to approach the estimate.
+
+The table below is written by ``make size-table``, which runs a synthesis that
+keeps every module and a flat one beside it and tabulates both with
+``flow/size_by_unit.py``. Its flat count is 661 cells above r11's. The logic
+of the sources changed after r11 only in the weight store (three held subframe
+bits a slot instead of four), and the same settings on r11's sources give
+75,750 again, so the difference comes from that change.
+
+.. include:: size_by_unit.rst
+
+The count lies about 24,000 cells (46%) above the estimate, and the excess is
+in the datapath rather than in the streams, which take about 3,000 cells each.
+The five complex multipliers hold nearly half of the cells in the table. Each
+forms four 16 x 16 real products from registered byte partial products, and
+its adders are built from XNOR, XOR, majority and AND-OR gates, because the
+kit's full-adder map made them about 160 ps too slow for the 1.240 ns cycle
+and the flow leaves it out. Registers with their multiplexers come next,
+chiefly in the word FIFO, the equalizer input buffer and the east skid buffers
+(about 1,550 flops in 7,300 cells), and the twiddle table holds its 257
+constant words as logic.
 
 Memories
 --------
@@ -747,29 +815,29 @@ The data flows from west to east. The regions are given in core coordinates
 (um) of the frozen outline for three streams, as the floorplan stage places
 the macros on the M4 track grid.
 
-=================================  ======================================================
-region                             contents
-=================================  ======================================================
-x 0 to 30, y 65.7 to 120.7         PHY against the west edge, centred on the middle
-                                   (y 93.2), with a 5 um cell keep-out ring to x 35
-                                   and a routing blockage for signals on M6 and M7
-x 0 to 45 outside the ring         PHY capture, word FIFO, window contexts, link
-                                   control, ring node
-x 45 to 181.3, y 102.3 to 186.3    north row of six buffer macros (streams 0 and 2)
-                                   flush with the edge, three pairs at x 45.0 and 73.7,
-                                   90.4 and 119.2, 135.9 and 164.6
-x 45 to 152.6, y 0 to 84           south row of three buffer macros (stream 1) flush
-                                   with the edge at x 45.0, 90.4 and 135.9, pins east
-x 45 to 181.3, y 84 to 102.3       write bus and the read multiplexer trunk to the
-                                   engine
-x 187.9 to 255.4, y 50.9 to 135.4  FFT banks, two stacked on each side with their pins
-                                   facing the 34 um butterfly datapath between them
-                                   (x 204.6 to 238.6)
-x 255.4 to 272.1, y 101.8 to 186.3 weight banks, stacked against the north edge, pins
-                                   east, 26 um from the east edge
-x 255.4 to 298.1, y 0 to 101.8     equalizer, packing and east output registers, which
-                                   also use the column east of the weight banks
-=================================  ======================================================
+===================================  ======================================================
+region                               contents
+===================================  ======================================================
+x 0 to 30, y 65.7 to 120.7           PHY against the west edge, centred on the middle
+                                     (y 93.2), with a 5 um cell keep-out ring to x 35
+                                     and a routing blockage for signals on M6 and M7
+x 0 to 45 outside the ring           PHY capture, word FIFO, window contexts, link
+                                     control, ring node
+x 45 to 181.3, y 102.3 to 186.3      north row of six buffer macros (streams 0 and 2)
+                                     flush with the edge, three pairs at x 45.0 and 73.7,
+                                     90.4 and 119.2, 135.9 and 164.6
+x 45 to 152.6, y 0 to 84             south row of three buffer macros (stream 1) flush
+                                     with the edge at x 45.0, 90.4 and 135.9, pins east
+x 45 to 181.3, y 84 to 102.3         write bus and the read multiplexer trunk to the
+                                     engine
+x 187.9 to 255.4, y 50.9 to 135.4    FFT banks, two stacked on each side with their pins
+                                     facing the 34 um butterfly datapath between them
+                                     (x 204.6 to 238.6)
+x 255.4 to 272.1, y 101.8 to 186.3   weight banks, stacked against the north edge, pins
+                                     east, 26 um from the east edge
+x 255.4 to 298.1, y 0 to 101.8       equalizer, packing and east output registers, which
+                                     also use the column east of the weight banks
+===================================  ======================================================
 
 A pair of buffer macros has its pins facing a 12 um channel between the two,
 which makes the pair 45.4 um wide. The two rows leave a band of 18.3 um for
