@@ -95,3 +95,12 @@ reason = "each reset asserts asynchronously at its reset synchronizer and is rel
 what = "latch"
 names = ["scan_lockup_0", "scan_lockup_1"]
 reason = "lockup latches where chains 0 and 1 pass from the PHY and ring flops to the core flops"
+
+# the PHY's views as views/gen_phy_views.py writes them (make phy-views)
+[[rebuilt]]
+committed = "views/rflink_phy*.lef"
+built = "build/phy_views/rflink_phy*.lef"
+
+[[rebuilt]]
+committed = "views/rflink_phy*.lib"
+built = "build/phy_views/rflink_phy*.lib"

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import os
-out = os.path.dirname(os.path.abspath(__file__))
+import sys
+out = sys.argv[1] if len(sys.argv) > 1 else os.path.dirname(os.path.abspath(__file__))
+os.makedirs(out, exist_ok=True)
 
 # lef view
 W, H = 30.0, 55.0

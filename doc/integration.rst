@@ -1,0 +1,411 @@
+==========================
+Pasodoble-FEQ integration
+==========================
+
+``pasodoble_feq`` is a hard block of one flat level that sits between the RF
+transceiver on its west side, the channel estimator and the demapper on its
+east side and the modem spine on its north side. It contains 15 SRAM macros and
+the RF-link PHY ``rflink_phy``, which is integrated inside the block and
+delivered with it. The chip sees a rectangle with signal pins on three edges,
+supply pins on M8 and M9 and a PHY keep-out that reaches past the west edge.
+
+Every figure in this manual comes from run r11, ``make signoff`` from a clean
+build at commit e5ae70a (*r11: a clean build to SIGNOFF PASS*), unless it
+names another run. Run r12 rebuilt the stages from the ECO on and produced a
+final database, netlist and GDS identical to r11's, and the figures hold for
+it too. Figures marked as estimates rest on an abstract view or on the
+typical-only SRAM models.
+
+
+Placement and outline
+=====================
+
+The block is placed in R0. Any other orientation would turn the east pins
+away from the neighbours or reverse their order, and is not supported. The
+chip floorplan must put the estimator and the demapper against the east edge,
+the spine against the north edge and the RF transceiver against the west edge.
+The south edge has no pins.
+
+The outline was fixed at RTL freeze and is read from the finished database.
+Coordinates are in um from the lower left corner of the die.
+
+======  =======  =======  =======  =======  ==============
+area    x0       y0       x1       y1       size
+======  =======  =======  =======  =======  ==============
+die     0.000    0.000    302.400  190.624  57,644.7 um2
+core    2.160    2.160    300.240  188.460  55,532.3 um2
+======  =======  =======  =======  =======  ==============
+
+Cells, taps and macros use 52.35% of the core. Signals are routed on M2 to M7,
+and the block's supply grid uses M1, M2 and M5 to M9. Chip signal wires must
+not cross the block on M1 to M7, and none may cross the PHY.
+
+
+Pins
+====
+
+Signal pins are on M4 and M6. The table gives the order of the groups along
+each edge. The position of every pin is listed in *Pasodoble-FEQ pins*, which
+``make pin-table`` generates from the finished database, and whose committed
+copy comes from r11's.
+
+=====  =====  ========================================  ====================  =====  ======
+edge   order  pins                                      position (um)         pitch  layer
+=====  =====  ========================================  ====================  =====  ======
+east   1      ``wt_valid``, ``wt_last``, ``wt_ready``,  y 187.548 to 127.260  0.9    M4, M6
+              ``wt_data[63]`` to ``wt_data[0]``
+east   68     ``rs_valid``, ``rs_last``, ``rs_ready``,  y 125.436 to 65.196   0.9    M4, M6
+              ``rs_data[63]`` to ``rs_data[0]``
+east   135    ``eq_valid``, ``eq_last``, ``eq_ready``,  y 63.324 to 3.084     0.9    M4, M6
+              ``eq_data[63]`` to ``eq_data[0]``
+north  1      ``ring_clk``, ``ring_rst_n``,             x 6.160 to 44.160     2.0    M6
+              ``ring_in_frame``, ``ring_out_frame``,
+              then ``ring_in_data[n]`` and
+              ``ring_out_data[n]`` for n from 7 to 0
+north  21     ``scan_mode``, ``scan_en``, then          x 57.160 to 125.160   4.0    M6
+              ``scan_in[n]`` and ``scan_out[n]`` for n
+              from 0 to 7
+north  39     ``core_rst_n``, ``core_clk``              x 221.800, 223.800    2.0    M6
+west   1      ``rf_rx_p[1]``, ``rf_rx_n[1]``,           y 95.724 to 95.148    0.192  M4
+              ``rf_rx_p[0]``, ``rf_rx_n[0]``
+=====  =====  ========================================  ====================  =====  ======
+
+East pins run north to south and alternate between M4 and M6. Each is
+centred on a track of its layer, so their pitch varies between 0.86 and
+0.94 um. North pins are M6 bars 0.24 um wide and 0.096 um tall at the top
+edge. ``core_clk`` enters above the middle of the FFT engine, where the clock
+tree has its root.
+
+
+PHY
+===
+
+The PHY stands against the west edge of the core, centred on the middle of
+the core height, in R0. Its obstruction covers M1 to M5, and the block adds
+routing blockages for signals on M6 and M7 over it, which keep every signal
+wire off the PHY. The 5 um keep-out ring around it is free of cells. Because
+the PHY stands 2.16 um in from the die edge, the ring reaches 2.84 um beyond
+the west edge of the die, and the chip must keep its own cells out of that
+strip.
+
+=================================  ========  ========  ========  ========
+object                             x0        y0        x1        y1
+=================================  ========  ========  ========  ========
+``u_phy``                          2.160     67.824    32.160    122.824
+keep-out ring                      -2.840    62.824    37.160    127.824
+ring part outside the die          -2.840    62.824    0.000     127.824
+=================================  ========  ========  ========  ========
+
+The RF lanes enter at the west pins ``rf_rx_p`` and ``rf_rx_n`` (M4, x 0.0
+to 0.24) and run straight east on M4 for 2.16 um into the PHY's lane pins at
+x 2.28, on the same y (95.148 to 95.724). The chip brings the four lanes from
+the transceiver to these pins on M4, across the part of the ring outside the
+die, which keeps out cells only. The lanes carry no digital timing.
+
+
+Supply
+======
+
+``VDD`` and ``VSS`` are each brought out as nine horizontal M8 stripes across
+the core width and 14 vertical M9 stripes across the core height, all 1.6 um
+wide on a 21.6 um pitch. Sign-off fed each net from its 14 M9 stripes, and
+the chip grid must connect to every M9 stripe of both nets. The block draws
+76.1 mW at TT on the testbench workload, about 109 mA at 0.70 V, of which
+64.2 mW is drawn by the macros and the PHY as their views state it
+(estimate).
+
+The static drop limits are shared between the block and the chip, because
+their drops add. Sign-off solved the block at the typical corner (0.70 V)
+with ideal sources at its M9 pins. On both nets the worst point of the block
+is at the PHY's supply pins, where the tighter limit applies.
+
+==========  ==========================  ==========  ==========  ==============================
+net         limit                       block       left        chip drop allowed at the pins
+==========  ==========================  ==========  ==========  ==============================
+``VDD``     3% on the rail              0.91%       2.09%       14.6 mV
+``VSS``     3% on the rail              1.00%       2.00%       14.0 mV
+``VDD``     1.5% at the PHY's pins      0.91%       0.59%       4.1 mV
+``VSS``     1.5% at the PHY's pins      1.00%       0.50%       3.5 mV
+==========  ==========================  ==========  ==========  ==============================
+
+The block's figures are estimates, because the power of the SRAMs and the PHY
+is their stated power. The chip's own drop must stay within 4.1 mV on ``VDD``
+and 3.5 mV on ``VSS`` at the M9 pins over the PHY (x 5.36 to 30.56), and
+within 14.6 mV and 14.0 mV at the others. The project's drop check at the
+PHY's pins (``make phy-drop``) read 6.40 mV and 7.00 mV in r11.
+
+
+Clocks
+======
+
+The three functional clocks are mutually asynchronous. ``core_clk`` (1.240 ns)
+comes from the spine on the north pin, ``ring_clk`` (10.0 ns) comes from the
+ring on its north pin, and ``phy_clk`` (8.138 ns) starts at the PHY's word
+clock pin inside the block and has no port. In ``shift`` the scan clock
+(10.0 ns) enters on ``core_clk``.
+
+The insertion delay is the clock arrival at a register's active edge, taken
+midway between its early and late arrival, from the block's clock pin with
+no source latency. Port registers are the registers that a port reaches, or
+that drive a port, through gates alone. ``make insertion-report`` computes
+them with the extracted parasitics, one corner a session, and the table gives
+its figures for r11. The kit has one set of extraction rules, and the three corners share
+their parasitics.
+
+==============  =======================  ======  =========  ============  ============  ============
+clock           registers                count   corner     min (ps)      max (ps)      mean (ps)
+==============  =======================  ======  =========  ============  ============  ============
+``core_clk``    all east port registers  543     SS         349.4         367.8         360.9
+\               \                        \       TT         264.9         279.7         274.2
+\               \                        \       FF         217.8         231.0         225.7
+\               ``wt_*``                 134     SS         349.4         361.4         355.3
+\               ``rs_*``                 202     SS         355.3         365.1         362.8
+\               ``eq_*``                 207     SS         354.3         367.8         362.6
+\               all registers            5,625   SS         300.1         426.3         354.8
+\               \                        \       TT         223.4         333.7         267.0
+\               \                        \       FF         180.2         281.1         217.6
+``ring_clk``    ring port registers      61      SS         108.4         111.0         109.7
+\               \                        \       TT         76.9          79.1          77.9
+\               \                        \       FF         59.5          61.5          60.4
+``phy_clk``     PHY capture registers    69      SS         177.8         195.0         192.4
+\               \                        \       TT         127.4         142.8         140.4
+\               \                        \       FF         99.8          114.1         111.9
+==============  =======================  ======  =========  ============  ============  ============
+
+The port budgets count from the mean arrival over all registers of the clock
+(macros aside), which sign-off measured the same way (354.8, 267.0 and
+217.6 ps for ``core_clk``). For ``ring_clk`` that mean is 109.8, 78.0 and
+60.3 ps. The budgets assume that the estimator's and the demapper's registers
+are clocked at that insertion delay behind the block's ``core_clk`` pin. A
+different arrival moves the difference from one side's budget to the
+other's. The port registers of each interface lie within 14 ps of one
+another at every corner. The ``phy_clk`` figures rest on the PHY's own
+Liberty view (estimate) and concern the chip only through the PHY.
+
+
+Port timing
+===========
+
+The budgets of mode ``func`` are what the neighbours see. An input budget is
+the time from the clock's mean arrival at the block's registers to the data
+at the pin, and an output budget is the time from the pin to the capturing
+register outside, its setup included. Every port has a minimum delay of 0.
+Setup uncertainty is 40 ps, hold uncertainty 10 ps, with 5% OCV on cells and
+wires.
+
+The table gives the budgets and the worst slack of the port paths of r11,
+from sign-off's timing of the finished database. ``make insertion-report``
+reads the same database, parasitics and constraints and gives the same
+figures. It also gives the hold slack of ``rs_ready`` at SS, which sign-off's
+list of endpoints does not show because no endpoint has its worst path from
+that pin.
+
+========================================  =====  ===========  ===========  ==========  ==========
+ports                                     dir    budget (ps)  setup, SS    hold, SS    hold, FF
+========================================  =====  ===========  ===========  ==========  ==========
+``wt_data``, ``wt_valid``, ``wt_last``    in     560          +137.5       +72.4       +16.9
+``wt_ready``                              out    560          +81.0        +167.7      +87.4
+``rs_data``, ``rs_valid``, ``rs_last``    out    620          +48.2        +98.3       +47.4
+``rs_ready``                              in     620          +40.4        +105.2      +44.6
+``eq_data``, ``eq_valid``, ``eq_last``    out    500          +161.7       +99.7       +49.2
+``eq_ready``                              in     500          +225.7       +76.7       +23.8
+``ring_in_data``, ``ring_in_frame``       in     4,000        +5,394.5     +58.9       +20.0
+``ring_out_data``, ``ring_out_frame``     out    4,000        +5,807.8     +95.2       +44.9
+========================================  =====  ===========  ===========  ==========  ==========
+
+The tightest setup paths are ``rs_ready``, which drives the enables of the
+reference-signal output register directly, and ``rs_valid``, which passes a
+gate with the synchronized core reset. The tightest hold path is
+``wt_data[63]`` into the weight input register, +16.9 ps at FF. With the
+minimum budget of 0, a weight bit may change at the pin no earlier than the
+block's mean clock arrival, counting the estimator's own clock arrival,
+clock-to-output and wire. The 16.9 ps beyond that should be kept in reserve,
+because hold inside a block usually reads a few ps worse in flat timing at
+the chip level than in the block's own timing.
+
+``core_rst_n`` and ``ring_rst_n`` have a maximum delay of 4.0 ns from the pin
+to their reset synchronizers and no hold check, and the worst of them used
+0.21 ns at SS. The scan ports carry no data in ``func`` and have a budget of
+100 ps there.
+
+
+Resets
+======
+
+Each clock domain has its own reset. Both reset pins assert asynchronously
+and release on their own clock through a reset synchronizer, and the chip
+may drive them from any domain as long as they do not glitch. The rules for
+power-on are given in *Pasodoble-FEQ interface*, section *Power-on and
+reset*, and come to the following for the chip.
+
+=================  ===================================================================
+reset              what the chip must do
+=================  ===================================================================
+``core_rst_n``     Low from power-on until ``core_clk`` has given at least eight rising
+                   edges and ``ring_clk`` at least two with ``ring_rst_n`` low. It may
+                   then rise at any time. Core reset ends at the second or third rising
+                   edge of ``core_clk`` after the rise. The PHY ``enable`` pin is gated
+                   by the pin itself and is low from power-on.
+``ring_rst_n``     Low from power-on for at least two rising edges of ``ring_clk``. It
+                   may rise before or after ``core_rst_n``, and ring reset ends at the
+                   second or third rising edge of ``ring_clk`` after the rise. A ring
+                   reset alone leaves the registers as they are.
+PHY domain         Nothing. The domain has no pin and is in reset while ``core_rst_n``
+                   is low, while ``CTRL`` bit 0 is 0 and while the link is down.
+=================  ===================================================================
+
+A start-up takes these steps:
+
+#. power up with both reset pins, ``scan_mode``, ``scan_en`` and
+   ``ring_in_frame`` low, and start ``core_clk`` and ``ring_clk``,
+#. release ``core_rst_n`` and ``ring_rst_n`` as the table allows,
+#. over the ring, write the carrier and stream registers, set ``STREAM_EN``,
+   write ``PHY_CFG`` and then set ``CTRL`` bit 0.
+
+The link comes up once the PHY locks, and each stream starts at its next
+frame mark. Weight sets may be sent at any time after the core reset ends.
+The first access after each reset is specified in *Pasodoble-FEQ interface*,
+section *First cycle after each reset*, and gives the chip these cases:
+
+======================  ======================================================
+access                  first cycle after the reset
+======================  ======================================================
+``wt_*``                ``wt_ready`` is still low in the first cycle after core
+                        reset, and a word held on ``wt_valid`` is taken within
+                        four cycles.
+``rs_*`` and ``eq_*``   ``rs_valid`` and ``eq_valid`` stay low after core reset
+                        until the link is up and a window completes.
+ring request            A request that reaches the core while it is in reset is
+                        answered with the error bit set and performs nothing.
+                        One that completes within a few ``ring_clk`` cycles of
+                        the release is either answered the same way or
+                        performed on the reset values. The ring master must
+                        repeat a request answered with the error bit.
+ring frame              A frame whose first byte comes in the first cycle after
+                        ring reset is received and answered.
+======================  ======================================================
+
+
+Scan
+====
+
+The block has eight chains with their ports on the north edge. They hold
+6,290 scan flops, which are all flops except the synchronizer and
+reset-synchronizer stages, and were stitched by location.
+
+=======  =====  ======  ===========================================================
+chain    flops  shift   contents
+=======  =====  ======  ===========================================================
+0        786    785     the PHY-domain flops (the 69 falling-edge capture flops
+                        first), lockup latch ``scan_lockup_0``, then core flops
+1        786    786     the 66 ring flops, lockup latch ``scan_lockup_1``, then
+                        core flops
+2 to 5   786    786     core flops
+6 and 7  787    787     core flops, and ``scan_out`` is the inverse of the bit
+                        shifted in
+=======  =====  ======  ===========================================================
+
+The shift column gives the cycles from a bit at ``scan_in`` to the same bit
+at ``scan_out``, as measured by the scan shift simulation of r11
+(``make scan-shift``). Chain 0 shifts in one cycle fewer than it has flops
+because of its falling-edge head.
+
+==========  ===============  ============  ===========================================
+mode        ``scan_mode``    ``scan_en``   clocks
+==========  ===============  ============  ===========================================
+``func``    0                0             ``core_clk``, ``ring_clk``, ``phy_clk``
+``shift``   1                1             every flop on the ``core_clk`` pin at
+                                           100 MHz, ``ring_clk`` and the word clock
+                                           unused
+==========  ===============  ============  ===========================================
+
+In ``shift`` the test clock multiplexers move the PHY and ring domains onto
+the ``core_clk`` pin and ``scan_en`` opens every clock gate. The PHY
+``enable`` pin is low whenever ``scan_mode`` is high, and shifting the
+configuration registers never reaches the PHY. The simulation saw it low in
+all 1,722 cycles of r11's shift run. The scan ports and the functional ports
+have 4.0 ns budgets against the scan clock in ``shift``. Setup has +801 ps at
+SS, and the worst scan port hold is +10.0 ps at FF on ``scan_in[2]``.
+
+
+Register ring
+=============
+
+The block is one node of the 8-bit register ring on ``ring_clk``. Its node
+id is 1, fixed in the hardened block, and no other node on the ring may use
+it. A frame is six bytes with ``ring_in_frame`` high on each. Frames for other
+nodes, and responses, pass from ``ring_in_*`` to ``ring_out_*`` with one cycle
+of delay. A request for this node is answered with a response frame that
+begins at most 12 ``ring_clk`` cycles after the last byte of the request,
+while neither domain is in reset, and ``ring_out_frame`` stays low until
+then. ``ring_out_data`` is not defined while ``ring_out_frame`` is low. The
+ring master keeps one frame outstanding. Frames and registers are specified
+in *Pasodoble-FEQ interface*, sections *Register ring* and *Registers*.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views from the finished database in
+``build/flow`` into ``build/handoff``:
+
+=======================  ====================================================================
+view                     contents
+=======================  ====================================================================
+GDS                      the routed block. The SRAMs and the PHY are empty cells in it,
+                         because the kit has no layout for them, and their layouts are
+                         merged at the chip.
+netlist                  the final netlist with the scan chains, and a list of every
+                         chain's elements in shift order with their inversions
+LEF abstract             the pins as in *Pasodoble-FEQ pins*, the PHY and its 5 um ring
+                         obstructed on M1 to M7 inside the die, and the part of the ring
+                         beyond the west edge as a placement blockage for the chip
+                         floorplan
+Liberty                  timing models of mode ``func`` at SS, TT and FF, each written in
+                         a session of its own corner from the ``func`` constraints without
+                         their driving cell, so that the chip's drivers apply
+SPEF                     the slow and the fast extraction corner, which carry the same
+                         parasitics in this kit
+SDC                      the constraints of ``func`` (with the scan port budgets) and of
+                         ``shift``
+PHY views                the LEF, the Liberty views at SS, TT and FF and the simulation
+                         model of ``rflink_phy``
+=======================  ====================================================================
+
+The timing models are abstracts, and the SRAM paths inside them rest on the
+typical-only SRAM views with a 10% derate. Chip timing with them is therefore
+an estimate of flat timing. Sign-off judges the flat database, not these views.
+
+``make signoff`` rebuilds every result from a clean checkout, from synthesis
+to GDS with the ECO stages, and runs the whole sign-off and the project's own
+checks. It took about two hours in r11 (1 hour 16 minutes to GDS on eight
+threads, 29 minutes of sign-off with six jobs). ``make handoff`` then writes
+the views of that database. ``make pin-table`` regenerates
+*Pasodoble-FEQ pins* in a few seconds, and ``make insertion-report`` took
+206 s for its three corners on two threads for r11's database.
+
+
+Open items
+==========
+
+These items of the block stay open, and the first two concern the chip:
+
+* Sign-off's DRC ran the deck on 124 of the die's 620 windows. The 102,234
+  markers of 19 rules that stock blocks break too were not judged. The
+  chip's own DRC must cover the whole block.
+* Capture (``scan_mode`` high, ``scan_en`` low) is not a timed mode. Only
+  ``func`` and ``shift`` were signed off.
+* Sign-off's equivalence of RTL and netlist is not a full proof at four of
+  20,855 compare points (``u_wt.held_subframe``), which rest on 20,000 random
+  cycles.
+* The ECO's detailed route can stop with DRT-1231 on a net that it did not
+  touch. The retry in a session of its own routed clean when run by hand on
+  r11's ECO, but the branch that ends an attempt has not met the error in a
+  run.
+* The design is 35% over the planned 52,000 cells by sign-off's count and
+  46% by synthesis' count. The locked size check passes.
+* Run on the RTL from random starts, assertions fire at 1 ns in 14 of 60
+  seeds, and one seed shows ``ring_out_frame`` high during ring reset. The
+  netlists set their synchronizers at time 0 and do not show it.
+* Two mutants survive, a stream-buffer macro enable and a clock-gate test
+  enable stuck at 1. Both change only power.

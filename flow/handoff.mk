@@ -1,0 +1,136 @@
+handoff_build := build/handoff
+handoff_threads := 4
+handoff_openroad := openroad -no_init -exit -threads $(handoff_threads)
+handoff_final := $(flow_build)/final.odb
+handoff_corners := ss tt ff
+
+# Keyed on the content of the inputs, as the flow's stages are. The finished
+# database is read as it stands and is not a prerequisite, so that the
+# hand-off never starts the flow again; make gds builds it.
+define handoff_key
+$(handoff_build)/$(1).key: $(filter-out $(flow_build)/%,$(2)) flow-force
+	@mkdir -p $(handoff_build)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.next
+	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
+endef
+
+# routed and filled layout
+$(eval $(call handoff_key,gds,$(flow_build)/final.gds))
+
+$(handoff_build)/pasodoble_feq.gds: $(handoff_build)/gds.key
+	cp $(flow_build)/final.gds $@
+
+# scan netlist and the chains as the tester shifts them
+$(eval $(call handoff_key,chains,$(handoff_final) flow/handoff_chains.tcl))
+
+$(handoff_build)/pasodoble_feq.v $(handoff_build)/pasodoble_feq.chains &: $(handoff_build)/chains.key
+	$(handoff_openroad) -log $(handoff_build)/chains.log flow/handoff_chains.tcl
+
+# abstract with the PHY keep-out, and the part of the keep-out past the die
+handoff_abstract := $(addprefix $(handoff_build)/,pasodoble_feq.lef pasodoble_feq_keepout.txt pasodoble_feq_keepout.tcl)
+
+$(eval $(call handoff_key,abstract,$(handoff_final) flow/handoff_abstract.tcl))
+
+$(handoff_abstract) &: $(handoff_build)/abstract.key
+	$(handoff_openroad) -log $(handoff_build)/abstract.log flow/handoff_abstract.tcl
+
+# Timing models of the func mode, one corner a session. A driving cell on
+# the clock port would be counted into every arc, so the models are written
+# from a copy of func.sdc without it.
+$(handoff_build)/func_model.sdc: constraints/func.sdc
+	@mkdir -p $(handoff_build)
+	grep -v '^set_driving_cell ' $< > $@
+
+handoff_model_inputs := $(handoff_final) $(flow_build)/final.spef $(handoff_build)/func_model.sdc \
+  flow/handoff_model.tcl flow/handoff_libraries.tcl
+
+define handoff_model
+$(eval $(call handoff_key,model_$(1),$(handoff_model_inputs) views/rflink_phy_$(1).lib))
+
+$(handoff_build)/pasodoble_feq_$(1).lib: $(handoff_build)/model_$(1).key
+	MODEL_CORNER=$(1) $(handoff_openroad) -log $(handoff_build)/model_$(1).log flow/handoff_model.tcl
+endef
+$(foreach corner,$(handoff_corners),$(eval $(call handoff_model,$(corner))))
+
+# The kit has one set of extraction rules, so the slow and the fast corner
+# share the final extraction.
+$(eval $(call handoff_key,spef,$(flow_build)/final.spef))
+
+$(handoff_build)/pasodoble_feq_slow.spef $(handoff_build)/pasodoble_feq_fast.spef: $(handoff_build)/spef.key
+	cp $(flow_build)/final.spef $@
+
+# constraints by mode, and the PHY's views
+$(handoff_build)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(handoff_build)/rflink_phy/%: views/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(handoff_build)/rflink_phy/rflink_phy.sv: tb/rflink_phy.sv
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+handoff_files := $(handoff_build)/pasodoble_feq.gds $(handoff_build)/pasodoble_feq.v $(handoff_build)/pasodoble_feq.chains \
+  $(handoff_abstract) $(foreach corner,$(handoff_corners),$(handoff_build)/pasodoble_feq_$(corner).lib) \
+  $(handoff_build)/pasodoble_feq_slow.spef $(handoff_build)/pasodoble_feq_fast.spef \
+  $(patsubst constraints/%,$(handoff_build)/constraints/%,$(wildcard constraints/*.sdc)) \
+  $(patsubst views/%,$(handoff_build)/rflink_phy/%,$(flow_views) views/rflink_phy_tt.lib) $(handoff_build)/rflink_phy/rflink_phy.sv
+
+.PHONY: handoff phy-views abstract-check abstract-check-fails timing-model-check timing-model-check-fails
+handoff: $(handoff_files) phy-views
+
+# PHY views from their generator, for sign-off to hold the committed ones to
+phy_views_build := build/phy_views
+
+phy-views: views/gen_phy_views.py
+	$(python) views/gen_phy_views.py $(phy_views_build)
+
+# abstract against the final database, and the same check failing on a copy
+# with two east pins swapped and on one with the M5 keep-out shrunk
+abstract-check: $(handoff_abstract)
+	ABSTRACT_DIR=$(handoff_build) FINAL_ODB=$(handoff_final) $(handoff_openroad) flow/check_abstract.tcl
+
+abstract-check-fails: $(handoff_abstract)
+	for spoil in order keepout; do \
+	  tclsh flow/abstract_spoil.tcl $$spoil $(handoff_build) $(handoff_build)/spoiled_$$spoil || exit 1; \
+	  ABSTRACT_DIR=$(handoff_build)/spoiled_$$spoil FINAL_ODB=$(handoff_final) \
+	    $(handoff_openroad) flow/check_abstract.tcl > $(handoff_build)/spoiled_$$spoil/check.log 2>&1; \
+	  grep -E '^(FAIL|check_abstract)' $(handoff_build)/spoiled_$$spoil/check.log; \
+	  grep -q '^check_abstract: FAIL' $(handoff_build)/spoiled_$$spoil/check.log || \
+	    { echo "the abstract check did not fail on a spoiled abstract ($$spoil)"; exit 1; }; \
+	done
+
+# port paths of the models in a wrapper against flat timing, SS and FF, and
+# the SS model failing against flat timing at FF
+timing_check_build := $(handoff_build)/timing_check
+timing_check = CHECK_SIDE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$(timing_check_build) FLAT_FIGURES=$(timing_check_build)/flat_$(3).txt
+timing_check_corners := ss ff
+
+define timing_flat
+$(eval $(call handoff_key,timing_flat_$(1),$(handoff_final) $(flow_build)/final.spef constraints/func.sdc views/rflink_phy_$(1).lib \
+  flow/timing_model_check.tcl flow/handoff_libraries.tcl))
+
+$(timing_check_build)/flat_$(1).txt: $(handoff_build)/timing_flat_$(1).key
+	@mkdir -p $(timing_check_build)
+	$(call timing_check,flat,$(1),$(1)) $(handoff_openroad) -log $(timing_check_build)/flat_$(1).log flow/timing_model_check.tcl
+endef
+$(foreach corner,$(timing_check_corners),$(eval $(call timing_flat,$(corner))))
+
+timing-model-check: $(foreach corner,$(timing_check_corners),$(timing_check_build)/flat_$(corner).txt $(handoff_build)/pasodoble_feq_$(corner).lib)
+	status=0; \
+	for corner in $(timing_check_corners); do \
+	  $(call timing_check,model,$$corner,$$corner) MODEL_LIB=$(handoff_build)/pasodoble_feq_$$corner.lib \
+	    sta -no_init -exit -threads $(handoff_threads) flow/timing_model_check.tcl > $(timing_check_build)/model_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^group /,$$p' $(timing_check_build)/model_$$corner.log; \
+	  grep -q '^timing_model_check: PASS' $(timing_check_build)/model_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+timing-model-check-fails: $(timing_check_build)/flat_ff.txt $(handoff_build)/pasodoble_feq_ss.lib
+	$(call timing_check,model,ss,ff) MODEL_LIB=$(handoff_build)/pasodoble_feq_ss.lib \
+	  sta -no_init -exit -threads $(handoff_threads) flow/timing_model_check.tcl > $(timing_check_build)/model_ss_against_ff.log 2>&1; \
+	sed -n '/^group /,$$p' $(timing_check_build)/model_ss_against_ff.log; \
+	grep -q '^timing_model_check: FAIL' $(timing_check_build)/model_ss_against_ff.log || \
+	  { echo "the timing model check did not fail on the SS model against flat timing at FF"; exit 1; }
