@@ -5,7 +5,8 @@ signoff_cores := 6
 python := /usr/bin/python3
 
 .PHONY: all ci signoff signoff-run final-floorplan-check scan-shift scan-shift-fails phy-drop phy-drop-fails function early \
-  check-model check-model-fails sram-model four-state four-state-fails model phy-interface phy-interface-fails worst-paths clean
+  check-model check-model-fails sram-model four-state four-state-fails model phy-interface phy-interface-fails worst-paths clean \
+  handoff abstract-check abstract-check-fails timing-model-check timing-model-check-fails
 
 all: ci
 
@@ -36,7 +37,31 @@ four-state:
 four-state-fails:
 	sh tests/four_state/run.sh --bad
 
+.PHONY: random-start random-start-fails
+
+# power-on from random starts with the resets applied as specified, and the same
+# test failing on reset inputs that start low and never fall and on a ring clock
+# that starts after core reset has ended
+random-start:
+	sh tests/random_start/run.sh
+
+random-start-fails:
+	sh tests/random_start/run.sh --bad
+	sh tests/random_start/run.sh --bad-order
+
+.PHONY: power-rules power-rules-fails
+
+# macro chip enables and gated clocks checked inside the RTL by a bound
+# checker, and the same test failing on a stuck buffer chip enable and on an
+# engine clock gate held open
+power-rules:
+	sh tests/power_rules/run.sh
+
+power-rules-fails:
+	sh tests/power_rules/run.sh --bad
+
 -include flow/flow.mk
+-include flow/handoff.mk
 
 # constraints and taps on the placed database
 early: $(flow_build)/detail_place.odb
@@ -44,7 +69,7 @@ early: $(flow_build)/detail_place.odb
 
 # the checks that every landing runs; the flow runs beside the function checks
 # and stops after placement, where the floorplan check and the early run read it
-ci_steps := function check-model check-model-fails sram-model four-state four-state-fails detail-place early floorplan-check floorplan-check-fails
+ci_steps := function check-model check-model-fails sram-model four-state four-state-fails random-start random-start-fails power-rules power-rules-fails detail-place early floorplan-check floorplan-check-fails
 
 ci:
 	@mkdir -p build; passed=0; failed=0; \
@@ -61,8 +86,10 @@ ci:
 
 # every result from a clean checkout to GDS, the whole sign-off and the own
 # scripts, each counted as in ci
-signoff_steps := signoff-run check-model check-model-fails sram-model four-state four-state-fails \
-  final-floorplan-check floorplan-check-fails scan-shift scan-shift-fails phy-drop phy-drop-fails phy-interface phy-interface-fails
+signoff_steps := signoff-run check-model check-model-fails sram-model four-state four-state-fails random-start random-start-fails \
+  power-rules power-rules-fails \
+  final-floorplan-check floorplan-check-fails scan-shift scan-shift-fails phy-drop phy-drop-fails phy-interface phy-interface-fails \
+  handoff abstract-check abstract-check-fails timing-model-check timing-model-check-fails
 
 signoff: gds doc/layout.png
 	@passed=0; failed=0; \
@@ -73,7 +100,7 @@ signoff: gds doc/layout.png
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff-run:
+signoff-run: phy-views
 	signoff run $(config) -j $(signoff_cores) $(SIGNOFF_FLAGS)
 
 final-floorplan-check:
@@ -116,3 +143,37 @@ worst-paths:
 
 clean:
 	rm -rf build/*
+
+.PHONY: pin-table insertion-report
+
+# pin table of the finished database
+pin-table:
+	@mkdir -p build/integration
+	openroad -no_init -exit -threads 2 -log build/integration/pin_table.log flow/pin_table.tcl
+
+# clock insertion delay to the port registers and the port paths, one corner
+# a session
+insertion-report:
+	@mkdir -p build/integration
+	for corner in SS TT FF; do \
+	  INSERTION_CORNER=$$corner openroad -no_init -exit -threads 2 -log build/integration/insertion_$$corner.log flow/insertion_report.tcl || exit 1; \
+	done
+
+# cells and area by unit from a synthesis that keeps every module, beside a
+# flat one of the same sources, both with the flow's settings at three streams
+size_build := build/size_by_unit
+size_report = $(size_build)/$(1)/reports/$(flow_orfs_out)/synth_stat.txt
+size_synth = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(size_build)/$(1) \
+  STREAMS=3 DONT_USE_CELLS='$(flow_dont_use)' NUM_CORES=1 $(2) \
+  $(CURDIR)/$(size_build)/$(1)/results/$(flow_orfs_out)/1_2_yosys.v > $(size_build)/$(1).log 2>&1
+
+.PHONY: size-table
+size-table:
+	rm -rf $(size_build)
+	mkdir -p $(size_build)
+	$(call size_synth,hierarchical,SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0) & hierarchical=$$!; \
+	$(call size_synth,flat,) & flat=$$!; \
+	wait $$hierarchical; hierarchical_status=$$?; wait $$flat; flat_status=$$?; \
+	if [ $$hierarchical_status -ne 0 ]; then echo "hierarchical synthesis failed, see $(size_build)/hierarchical.log"; exit 1; fi; \
+	if [ $$flat_status -ne 0 ]; then echo "flat synthesis failed, see $(size_build)/flat.log"; exit 1; fi
+	$(python) flow/size_by_unit.py --streams 3 $(call size_report,hierarchical) $(call size_report,flat) doc/size_by_unit.rst

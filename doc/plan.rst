@@ -140,8 +140,9 @@ edge that takes the next grant. It still rises at edge A + 1, at which the
 engine leaves its busy state.
 
 Neither this rule nor the chip enable rules of the buffer macros (in *Stream
-buffers*, *Banks and schedule* and *Interpolation*) shows at a port. The
-testbench sees only the ports and does not check them.
+buffers*, *Banks and schedule* and *Interpolation*) shows at a port.
+Sign-off's testbench sees only the ports, and ``make power-rules`` checks
+these rules on the RTL with a checker bound inside the design.
 
 Resets
 ------

@@ -42,7 +42,7 @@ start=$(date +%s)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique -j "$jobs" --build-jobs "$jobs" \
     -CFLAGS -O1 --top-module random_start_tb --Mdir "$run/obj" -o random_start \
-    "$root/tb/rflink_phy_pkg.sv" "$here/cells.sv" $design "$root/tb/rflink_phy.sv" \
+    "$root/tb/rflink_phy_pkg.sv" "$root/tests/cell_models.sv" $design "$root/tb/rflink_phy.sv" \
     "$root/models/fakeram_256x64.v" "$root/models/fakeram_256x128.v" \
     "$here/random_start_tb.sv" > "$run/build.log" 2>&1; then
   grep -m 20 -e '^%Error' "$run/build.log"
