@@ -69,7 +69,7 @@ early: $(flow_build)/detail_place.odb
 
 # the checks that every landing runs; the flow runs beside the function checks
 # and stops after placement, where the floorplan check and the early run read it
-ci_steps := function check-model check-model-fails sram-model four-state four-state-fails random-start random-start-fails power-rules power-rules-fails detail-place early floorplan-check floorplan-check-fails
+ci_steps := function check-model check-model-fails sram-model four-state four-state-fails random-start random-start-fails power-rules power-rules-fails reset-path-proof reset-path-proof-fails detail-place early floorplan-check floorplan-check-fails
 
 ci:
 	@mkdir -p build; passed=0; failed=0; \
@@ -87,7 +87,7 @@ ci:
 # every result from a clean checkout to GDS, the whole sign-off and the own
 # scripts, each counted as in ci
 signoff_steps := signoff-run check-model check-model-fails sram-model four-state four-state-fails random-start random-start-fails \
-  power-rules power-rules-fails \
+  power-rules power-rules-fails reset-path-proof reset-path-proof-fails \
   final-floorplan-check floorplan-check-fails scan-shift scan-shift-fails phy-drop phy-drop-fails phy-interface phy-interface-fails \
   handoff abstract-check abstract-check-fails timing-model-check timing-model-check-fails
 
@@ -143,6 +143,32 @@ worst-paths:
 
 clean:
 	rm -rf build/*
+
+.PHONY: reset-path-proof reset-path-proof-fails
+
+# The synchronized core reset never launches a transition of wt_ready,
+# rs_valid or eq_valid at a clock edge, which is the reason for the false
+# path of the timing models. The same proof must fail on copies with valid_q
+# or ready_q left out of the reset.
+proof_build := build/handoff/reset_path_proof
+
+reset-path-proof:
+	@mkdir -p $(proof_build)
+	PROOF_RTL=rtl sby -f -d $(proof_build)/design tests/proofs/reset_outputs.sby > $(proof_build)/design.log 2>&1 || \
+	  { tail -5 $(proof_build)/design.log; exit 1; }
+	grep 'DONE' $(proof_build)/design.log
+
+reset-path-proof-fails:
+	@mkdir -p $(proof_build)
+	for mutant in valid_without_reset ready_without_reset; do \
+	  rm -rf $(proof_build)/$$mutant; mkdir -p $(proof_build)/$$mutant; \
+	  cp -r rtl $(proof_build)/$$mutant/rtl || exit 1; \
+	  patch -p1 -s -d $(proof_build)/$$mutant < tests/proofs/$$mutant.patch || exit 1; \
+	  PROOF_RTL=$(proof_build)/$$mutant/rtl sby -f -d $(proof_build)/$$mutant/proof tests/proofs/reset_outputs.sby \
+	    > $(proof_build)/$$mutant.log 2>&1; \
+	  grep -q 'DONE (FAIL' $(proof_build)/$$mutant.log || { echo "the reset path proof did not fail on $$mutant"; exit 1; }; \
+	  grep 'failed assertion' $(proof_build)/$$mutant.log | sort -u; \
+	done
 
 .PHONY: pin-table insertion-report
 

@@ -34,18 +34,27 @@ $(eval $(call handoff_key,abstract,$(handoff_final) flow/handoff_abstract.tcl))
 $(handoff_abstract) &: $(handoff_build)/abstract.key
 	$(handoff_openroad) -log $(handoff_build)/abstract.log flow/handoff_abstract.tcl
 
-# Timing models of the func mode, one corner a session. A driving cell on
-# the clock port would be counted into every arc, so the models are written
-# from a copy of func.sdc without it.
-$(handoff_build)/func_model.sdc: constraints/func.sdc
+# Timing models of the func mode, one corner a session, without on-chip
+# variation. A driving cell or a load at the ports would be counted into
+# every arc and again by the chip, so the models are written from a copy of
+# func.sdc without them and without its derates, at the input transitions
+# that its driving cells give, which an earlier session measures.
+$(handoff_build)/func_model.sdc: constraints/func.sdc flow/handoff.mk
 	@mkdir -p $(handoff_build)
-	grep -v '^set_driving_cell ' $< > $@
+	grep -v -e '^set_driving_cell ' -e '^set_load ' -e '^set_timing_derate ' $< > $@
 
 handoff_model_inputs := $(handoff_final) $(flow_build)/final.spef $(handoff_build)/func_model.sdc \
-  flow/handoff_model.tcl flow/handoff_libraries.tcl
+  flow/handoff_model.tcl flow/handoff_libraries.tcl flow/reset_output_paths.sdc
 
 define handoff_model
-$(eval $(call handoff_key,model_$(1),$(handoff_model_inputs) views/rflink_phy_$(1).lib))
+$(eval $(call handoff_key,transitions_$(1),$(handoff_final) $(flow_build)/final.spef constraints/func.sdc \
+  flow/handoff_transitions.tcl flow/handoff_libraries.tcl views/rflink_phy_$(1).lib))
+
+$(handoff_build)/pasodoble_feq_$(1)_transitions.sdc: $(handoff_build)/transitions_$(1).key
+	MODEL_CORNER=$(1) $(handoff_openroad) -log $(handoff_build)/transitions_$(1).log flow/handoff_transitions.tcl
+
+$(eval $(call handoff_key,model_$(1),$(handoff_model_inputs) views/rflink_phy_$(1).lib \
+  $(handoff_build)/pasodoble_feq_$(1)_transitions.sdc))
 
 $(handoff_build)/pasodoble_feq_$(1).lib: $(handoff_build)/model_$(1).key
 	MODEL_CORNER=$(1) $(handoff_openroad) -log $(handoff_build)/model_$(1).log flow/handoff_model.tcl
@@ -110,7 +119,7 @@ timing_check_corners := ss ff
 
 define timing_flat
 $(eval $(call handoff_key,timing_flat_$(1),$(handoff_final) $(flow_build)/final.spef constraints/func.sdc views/rflink_phy_$(1).lib \
-  flow/timing_model_check.tcl flow/handoff_libraries.tcl))
+  flow/timing_model_check.tcl flow/handoff_libraries.tcl flow/reset_output_paths.sdc))
 
 $(timing_check_build)/flat_$(1).txt: $(handoff_build)/timing_flat_$(1).key
 	@mkdir -p $(timing_check_build)
@@ -123,7 +132,7 @@ timing-model-check: $(foreach corner,$(timing_check_corners),$(timing_check_buil
 	for corner in $(timing_check_corners); do \
 	  $(call timing_check,model,$$corner,$$corner) MODEL_LIB=$(handoff_build)/pasodoble_feq_$$corner.lib \
 	    sta -no_init -exit -threads $(handoff_threads) flow/timing_model_check.tcl > $(timing_check_build)/model_$$corner.log 2>&1 || status=1; \
-	  sed -n '/^group /,$$p' $(timing_check_build)/model_$$corner.log; \
+	  sed -n '/^timing_model_check:/,$$p' $(timing_check_build)/model_$$corner.log; \
 	  grep -q '^timing_model_check: PASS' $(timing_check_build)/model_$$corner.log || status=1; \
 	done; \
 	exit $$status
@@ -131,6 +140,6 @@ timing-model-check: $(foreach corner,$(timing_check_corners),$(timing_check_buil
 timing-model-check-fails: $(timing_check_build)/flat_ff.txt $(handoff_build)/pasodoble_feq_ss.lib
 	$(call timing_check,model,ss,ff) MODEL_LIB=$(handoff_build)/pasodoble_feq_ss.lib \
 	  sta -no_init -exit -threads $(handoff_threads) flow/timing_model_check.tcl > $(timing_check_build)/model_ss_against_ff.log 2>&1; \
-	sed -n '/^group /,$$p' $(timing_check_build)/model_ss_against_ff.log; \
+	sed -n '/^timing_model_check:/,$$p' $(timing_check_build)/model_ss_against_ff.log; \
 	grep -q '^timing_model_check: FAIL' $(timing_check_build)/model_ss_against_ff.log || \
 	  { echo "the timing model check did not fail on the SS model against flat timing at FF"; exit 1; }

@@ -2,7 +2,6 @@ if {![info exists ::env(INSERTION_CORNER)] || $::env(INSERTION_CORNER) ni {SS TT
   error "insertion report: set INSERTION_CORNER to SS, TT or FF"
 }
 set corner $::env(INSERTION_CORNER)
-set phy_view [string tolower $corner]
 set database build/flow/final.odb
 set spef build/signoff/pasodoble_feq/parasitics/$corner.spef
 if {[info exists ::env(INSERTION_SPEF)]} {
@@ -14,19 +13,8 @@ foreach file [list $database $spef] {
   }
 }
 
-# one corner a session
 suppress_message STA 1212
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty views/rflink_phy_$phy_view.lib
+source flow/handoff_libraries.tcl
 read_db $database
 
 # the SPEF names its hierarchy with its own divider

@@ -1,17 +1,7 @@
 set corner $::env(PHY_CORNER)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # one corner a session, as sign-off times it
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty views/rflink_phy_[string tolower $corner].lib
+source flow/handoff_libraries.tcl
 read_db build/flow/final.odb
 read_spef $::env(PHY_SPEF)
 read_sdc constraints/func.sdc
