@@ -28,7 +28,8 @@ proc swap {inst vt reason} {
 # leaves a miss there where the two stages sit on leaves of different
 # latency. The launching flop moves to the regular Vt, with a longer
 # clock-to-output. The second stage still has nearly a whole cycle to
-# resolve.
+# resolve. A miss that appears only after the ECO's route, which its repair
+# could not see, is mended the same way.
 set margin 2
 set checked {}
 foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
@@ -49,7 +50,7 @@ foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_co
     }
   }
   puts [format "vt_swap $mode: %s hold %.2f ps, %d pins on kept nets" [get_full_name [$end pin]] [expr {[$end slack] * 1e12}] $kept]
-  if {$kept > 0 && $launch ne "" && [swap $launch R "hold on a kept path"]} {
+  if {$launch ne "" && [swap $launch R [expr {$kept > 0 ? "hold on a kept path" : "hold"}]]} {
     lappend checked [$end pin]
   }
 }
