@@ -39,6 +39,9 @@ $(handoff_abstract) &: $(handoff_build)/abstract.key
 # every arc and again by the chip, so the models are written from a copy of
 # func.sdc without them and without its derates, at the input transitions
 # that its driving cells give, which an earlier session measures.
+# write_timing_model keeps only the late path of each arc, so the early model
+# of a corner is written in a session on copies of the cell libraries with
+# early pin capacitances. The copies stay in the build folder.
 $(handoff_build)/func_model.sdc: constraints/func.sdc flow/handoff.mk
 	@mkdir -p $(handoff_build)
 	grep -v -e '^set_driving_cell ' -e '^set_load ' -e '^set_timing_derate ' $< > $@
@@ -57,7 +60,20 @@ $(eval $(call handoff_key,model_$(1),$(handoff_model_inputs) views/rflink_phy_$(
   $(handoff_build)/pasodoble_feq_$(1)_transitions.sdc))
 
 $(handoff_build)/pasodoble_feq_$(1).lib: $(handoff_build)/model_$(1).key
-	MODEL_CORNER=$(1) $(handoff_openroad) -log $(handoff_build)/model_$(1).log flow/handoff_model.tcl
+	MODEL_CORNER=$(1) MODEL_PATHS=late $(handoff_openroad) -log $(handoff_build)/model_$(1).log flow/handoff_model.tcl
+
+$(eval $(call handoff_key,early_libraries_$(1),flow/handoff_early_libraries.tcl flow/handoff_libraries.tcl))
+
+$(handoff_build)/early_libraries_$(1)/libraries.tcl: $(handoff_build)/early_libraries_$(1).key
+	rm -rf $(handoff_build)/early_libraries_$(1)
+	tclsh flow/handoff_early_libraries.tcl $(1) $(handoff_build)/early_libraries_$(1)
+
+$(eval $(call handoff_key,model_$(1)_early,$(handoff_model_inputs) views/rflink_phy_$(1).lib \
+  $(handoff_build)/pasodoble_feq_$(1)_transitions.sdc flow/handoff_early_libraries.tcl $(handoff_build)/pasodoble_feq_$(1).lib))
+
+$(handoff_build)/pasodoble_feq_$(1)_early.lib: $(handoff_build)/model_$(1)_early.key $(handoff_build)/early_libraries_$(1)/libraries.tcl \
+  $(handoff_build)/pasodoble_feq_$(1).lib
+	MODEL_CORNER=$(1) MODEL_PATHS=early $(handoff_openroad) -log $(handoff_build)/model_$(1)_early.log flow/handoff_model.tcl
 endef
 $(foreach corner,$(handoff_corners),$(eval $(call handoff_model,$(corner))))
 
@@ -82,7 +98,7 @@ $(handoff_build)/rflink_phy/rflink_phy.sv: tb/rflink_phy.sv
 	cp $< $@
 
 handoff_files := $(handoff_build)/pasodoble_feq.gds $(handoff_build)/pasodoble_feq.v $(handoff_build)/pasodoble_feq.chains \
-  $(handoff_abstract) $(foreach corner,$(handoff_corners),$(handoff_build)/pasodoble_feq_$(corner).lib) \
+  $(handoff_abstract) $(foreach corner,$(handoff_corners),$(handoff_build)/pasodoble_feq_$(corner).lib $(handoff_build)/pasodoble_feq_$(corner)_early.lib) \
   $(handoff_build)/pasodoble_feq_slow.spef $(handoff_build)/pasodoble_feq_fast.spef \
   $(patsubst constraints/%,$(handoff_build)/constraints/%,$(wildcard constraints/*.sdc)) \
   $(patsubst views/%,$(handoff_build)/rflink_phy/%,$(flow_views) views/rflink_phy_tt.lib) $(handoff_build)/rflink_phy/rflink_phy.sv
@@ -111,8 +127,8 @@ abstract-check-fails: $(handoff_abstract)
 	    { echo "the abstract check did not fail on a spoiled abstract ($$spoil)"; exit 1; }; \
 	done
 
-# port paths of the models in a wrapper against flat timing, SS and FF, and
-# the SS model failing against flat timing at FF
+# port paths of the late and early models in a wrapper against flat timing,
+# SS and FF, and the SS models failing against flat timing at FF
 timing_check_build := $(handoff_build)/timing_check
 timing_check = CHECK_SIDE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$(timing_check_build) FLAT_FIGURES=$(timing_check_build)/flat_$(3).txt
 timing_check_corners := ss ff
@@ -127,19 +143,22 @@ $(timing_check_build)/flat_$(1).txt: $(handoff_build)/timing_flat_$(1).key
 endef
 $(foreach corner,$(timing_check_corners),$(eval $(call timing_flat,$(corner))))
 
-timing-model-check: $(foreach corner,$(timing_check_corners),$(timing_check_build)/flat_$(corner).txt $(handoff_build)/pasodoble_feq_$(corner).lib)
+timing_check_models = MODEL_LIB=$(handoff_build)/pasodoble_feq_$(1).lib EARLY_MODEL_LIB=$(handoff_build)/pasodoble_feq_$(1)_early.lib
+
+timing-model-check: $(foreach corner,$(timing_check_corners),$(timing_check_build)/flat_$(corner).txt \
+  $(handoff_build)/pasodoble_feq_$(corner).lib $(handoff_build)/pasodoble_feq_$(corner)_early.lib)
 	status=0; \
 	for corner in $(timing_check_corners); do \
-	  $(call timing_check,model,$$corner,$$corner) MODEL_LIB=$(handoff_build)/pasodoble_feq_$$corner.lib \
+	  $(call timing_check,model,$$corner,$$corner) $(call timing_check_models,$${corner}) \
 	    sta -no_init -exit -threads $(handoff_threads) flow/timing_model_check.tcl > $(timing_check_build)/model_$$corner.log 2>&1 || status=1; \
 	  sed -n '/^timing_model_check:/,$$p' $(timing_check_build)/model_$$corner.log; \
 	  grep -q '^timing_model_check: PASS' $(timing_check_build)/model_$$corner.log || status=1; \
 	done; \
 	exit $$status
 
-timing-model-check-fails: $(timing_check_build)/flat_ff.txt $(handoff_build)/pasodoble_feq_ss.lib
-	$(call timing_check,model,ss,ff) MODEL_LIB=$(handoff_build)/pasodoble_feq_ss.lib \
+timing-model-check-fails: $(timing_check_build)/flat_ff.txt $(handoff_build)/pasodoble_feq_ss.lib $(handoff_build)/pasodoble_feq_ss_early.lib
+	$(call timing_check,model,ss,ff) $(call timing_check_models,ss) \
 	  sta -no_init -exit -threads $(handoff_threads) flow/timing_model_check.tcl > $(timing_check_build)/model_ss_against_ff.log 2>&1; \
 	sed -n '/^timing_model_check:/,$$p' $(timing_check_build)/model_ss_against_ff.log; \
 	grep -q '^timing_model_check: FAIL' $(timing_check_build)/model_ss_against_ff.log || \
-	  { echo "the timing model check did not fail on the SS model against flat timing at FF"; exit 1; }
+	  { echo "the timing model check did not fail on the SS models against flat timing at FF"; exit 1; }

@@ -1,6 +1,14 @@
 set corner $::env(MODEL_CORNER)
 set handoff build/handoff
-source flow/handoff_libraries.tcl
+set paths $::env(MODEL_PATHS)
+if {$paths ni {late early}} {
+  error "MODEL_PATHS is $paths, not late or early"
+}
+if {$paths eq "early"} {
+  source $handoff/early_libraries_[string tolower $corner]/libraries.tcl
+} else {
+  source flow/handoff_libraries.tcl
+}
 read_db build/flow/final.odb
 
 # the kit has one set of extraction rules, so every corner reads the same SPEF
@@ -15,20 +23,99 @@ read_sdc $handoff/func_model.sdc
 source flow/reset_output_paths.sdc
 set name pasodoble_feq_[string tolower $corner]
 read_sdc $handoff/${name}_transitions.sdc
+set library $name
+if {$paths eq "early"} {
+  set library ${name}_early
+}
 
-write_timing_model -library_name $name -cell_name pasodoble_feq $handoff/$name.lib.tmp
-set file [open $handoff/$name.lib.tmp]
+write_timing_model -library_name $library -cell_name pasodoble_feq $handoff/$library.lib.tmp
+set file [open $handoff/$library.lib.tmp]
 set body [read $file]
 close $file
-set file [open $handoff/$name.lib w]
+
+# pieces of a written model, each a timing group with its pin, related pin
+# and type, or a line outside the groups
+proc model_pieces {text} {
+  set pieces {}
+  set pin {}
+  set group {}
+  foreach line [split $text \n] {
+    regexp {^    pin\("(.*)"\) \{$} $line -> pin
+    if {$line eq "      timing() \{"} {
+      set group [list $line]
+    } elseif {[llength $group]} {
+      lappend group $line
+      if {$line eq "      \}"} {
+        set group [join $group \n]
+        set related {}
+        set type {}
+        regexp {related_pin : "([^"]*)"} $group -> related
+        regexp {timing_type : (\w+)} $group -> type
+        lappend pieces [list $pin $related $type $group]
+        set group {}
+      }
+    } else {
+      lappend pieces [list {} {} {} $line]
+    }
+  }
+  return $pieces
+}
+
+# The early session's hold constraints at the inputs would pair the early
+# data path with a capture clock that also has early capacitances, which is
+# optimistic by the clock tree's spread. The late session's hold analysis
+# already pairs the early data path with the late clock, as flat timing does,
+# so the early model takes every setup and hold group from the late model.
+if {$paths eq "early"} {
+  set file [open $handoff/$name.lib]
+  set late_checks {}
+  foreach piece [model_pieces [read $file]] {
+    lassign $piece pin related type group
+    if {[regexp {^(setup|hold)_} $type]} {
+      dict set late_checks [list $pin $related $type] $group
+    }
+  }
+  close $file
+
+  set lines {}
+  set replaced 0
+  foreach piece [model_pieces $body] {
+    lassign $piece pin related type group
+    if {[regexp {^(setup|hold)_} $type]} {
+      set key [list $pin $related $type]
+      if {![dict exists $late_checks $key]} {
+        error "the early model has a $type check on $pin that the late model lacks"
+      }
+      set group [dict get $late_checks $key]
+      incr replaced
+    }
+    lappend lines $group
+  }
+  if {$replaced != [dict size $late_checks]} {
+    error "the early model has $replaced of the late model's [dict size $late_checks] setup and hold groups"
+  }
+  set body [join $lines \n]
+}
+
+set file [open $handoff/$library.lib w]
 puts $file "/* written by flow/handoff_model.tcl from the final database at $corner, without on-chip"
-puts $file "   variation, so the chip applies its own derates to these arcs. Each output has one arc,"
-puts $file "   from the late path, so output hold is optimistic by the early to late spread of the"
-puts $file "   launching clock and data path, which timing_check/model_[string tolower $corner].log shows."
+puts $file "   variation, so the chip applies its own derates to these arcs."
+if {$paths eq "early"} {
+  puts $file "   This is the early model, for hold and other min analysis, to be read with -min beside"
+  puts $file "   the late model $name.lib. Its output arcs, clock tree paths and pin capacitances come"
+  puts $file "   from copies of the cell libraries in which every pin capacitance is the lower end of its"
+  puts $file "   range, as early analysis takes it. Its setup and hold groups are the late model's."
+} else {
+  puts $file "   This is the late model, for setup and other max analysis. Hold needs the early model"
+  puts $file "   ${name}_early.lib beside it, read with -min, because the arcs here are the late paths."
+}
 puts $file "   The inputs are characterized at the transitions of ${name}_transitions.sdc. */"
 puts -nonewline $file $body
 close $file
-file delete $handoff/$name.lib.tmp
+file delete $handoff/$library.lib.tmp
+if {$paths eq "early"} {
+  exit
+}
 
 # the budgets in func.sdc count from the mean clock arrival at the block's
 # registers, which the chip needs beside the model

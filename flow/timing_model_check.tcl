@@ -67,9 +67,14 @@ if {$side eq "flat"} {
   exit
 }
 
-# model: the block as one cell of a wrapper with the same ports
+# model: the block as one cell of a wrapper with the same ports, with the
+# late model for max analysis and the early one for min, as the chip reads
+# them. The late one must be read first, because the early cell is bound to
+# the cell of that name which is already loaded.
 set model $::env(MODEL_LIB)
-read_liberty $model
+set early_model $::env(EARLY_MODEL_LIB)
+read_liberty -max $model
+read_liberty -min $early_model
 set cell [lindex [get_lib_cells */pasodoble_feq] 0]
 set widths {}
 set directions {}
@@ -95,6 +100,16 @@ puts $verilog "endmodule"
 close $verilog
 read_verilog $work/wrapper_$corner.v
 link_design pasodoble_feq_wrapper
+
+# min analysis must see the early cell, or hold would be timed on late arcs
+set late_clock_pin [lindex [get_lib_pins [file rootname [file tail $model]]/pasodoble_feq/core_clk] 0]
+set early_clock_pin [lindex [get_lib_pins [file rootname [file tail $early_model]]/pasodoble_feq/core_clk] 0]
+set bound [$late_clock_pin capacitance [sta::cmd_scene] min]
+set early [$early_clock_pin capacitance [sta::cmd_scene] min]
+if {$bound != $early} {
+  puts "timing_model_check: FAIL, min analysis sees [format %.4g $bound] F at core_clk, not the early model's [format %.4g $early] F"
+  exit 1
+}
 
 # arrivals and slacks of the flat side
 set flat {}
@@ -134,7 +149,7 @@ foreach {group direction clock budgets} $groups {
 }
 
 # comparison, worst slack of each group, setup and hold
-puts "timing_model_check: $corner model [file tail $model], written without on-chip variation"
+puts "timing_model_check: $corner models [file tail $model] (max) and [file tail $early_model] (min), written without on-chip variation"
 puts "timing_model_check: flat and model timed without derates, flat with func.sdc's derates shown for the margin"
 set failures 0
 puts [format "%-11s %-5s %9s %9s %10s %9s %9s" group check flat model difference "flat OCV" "OCV loss"]
