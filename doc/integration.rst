@@ -359,11 +359,15 @@ netlist                  the final netlist with the scan chains, and a list of e
                          chain's elements in shift order with their inversions
 LEF abstract             the pins as in *Pasodoble-FEQ pins*, the PHY and its 5 um ring
                          obstructed on M1 to M7 inside the die, and the part of the ring
-                         beyond the west edge as a placement blockage for the chip
-                         floorplan
-Liberty                  timing models of mode ``func`` at SS, TT and FF, each written in
-                         a session of its own corner from the ``func`` constraints without
-                         their driving cell, so that the chip's drivers apply
+                         beyond the west edge as a placement blockage and M1 to M7
+                         obstructions for the chip floorplan, with an M4 opening at the
+                         RF lane pins
+Liberty                  timing models of mode ``func`` at SS, TT and FF, a late model
+                         (``pasodoble_feq_ss.lib``) for max analysis and an early one
+                         (``pasodoble_feq_ss_early.lib``) for min analysis at each, written
+                         a corner a session from the ``func`` constraints without driving
+                         cell, load or derate, at the input transitions that the budgets'
+                         drivers give
 SPEF                     the slow and the fast extraction corner, which carry the same
                          parasitics in this kit
 SDC                      the constraints of ``func`` (with the scan port budgets) and of
@@ -372,9 +376,21 @@ PHY views                the LEF, the Liberty views at SS, TT and FF and the sim
                          model of ``rflink_phy``
 =======================  ====================================================================
 
-The timing models are abstracts, and the SRAM paths inside them rest on the
-typical-only SRAM views with a 10% derate. Chip timing with them is therefore
-an estimate of flat timing. Sign-off judges the flat database, not these views.
+The chip reads both models of a corner, the late one with ``read_liberty
+-max`` and the early one with ``read_liberty -min``. Timed so in a wrapper
+with the budgets of ``constraints/func.sdc``, every port group's setup and
+hold slack lies within 3 ps of flat timing of the final netlist and SPEF at
+SS and FF (``make timing-model-check``, which fails beyond 5 ps). The models
+carry no on-chip variation, because the model writer leaves the derates out,
+and the chip's own derate reaches only their output arcs. Flat timing with
+the block's 5% derates reads the input groups 42 to 59 ps lower at SS and 26
+to 34 ps lower at FF than without, so the chip must keep that margin at the
+block's inputs or time them flat. The path from the core reset synchronizer
+to ``wt_ready``, ``rs_valid`` and ``eq_valid`` is left out of the models,
+because it never launches a transition at a clock edge (``make
+reset-path-proof`` proves it by induction). The SRAM paths rest on the
+typical-only SRAM views, so chip timing with the models is an estimate of
+flat timing, and sign-off judges the flat database, not these views.
 
 ``make signoff`` rebuilds every result from a clean checkout, from synthesis
 to GDS with the ECO stages, and runs the whole sign-off and the project's own

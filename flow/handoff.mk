@@ -47,7 +47,7 @@ $(handoff_build)/func_model.sdc: constraints/func.sdc flow/handoff.mk
 	grep -v -e '^set_driving_cell ' -e '^set_load ' -e '^set_timing_derate ' $< > $@
 
 handoff_model_inputs := $(handoff_final) $(flow_build)/final.spef $(handoff_build)/func_model.sdc \
-  flow/handoff_model.tcl flow/handoff_libraries.tcl flow/reset_output_paths.sdc
+  flow/handoff_model.tcl flow/handoff_libraries.tcl constraints/func_reset_outputs.sdc
 
 define handoff_model
 $(eval $(call handoff_key,transitions_$(1),$(handoff_final) $(flow_build)/final.spef constraints/func.sdc \
@@ -135,7 +135,7 @@ timing_check_corners := ss ff
 
 define timing_flat
 $(eval $(call handoff_key,timing_flat_$(1),$(handoff_final) $(flow_build)/final.spef constraints/func.sdc views/rflink_phy_$(1).lib \
-  flow/timing_model_check.tcl flow/handoff_libraries.tcl flow/reset_output_paths.sdc))
+  flow/timing_model_check.tcl flow/handoff_libraries.tcl constraints/func_reset_outputs.sdc))
 
 $(timing_check_build)/flat_$(1).txt: $(handoff_build)/timing_flat_$(1).key
 	@mkdir -p $(timing_check_build)

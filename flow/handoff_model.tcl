@@ -20,7 +20,7 @@ read_spef build/flow/final.spef
 # The inputs take the transitions that the driving cells give instead.
 set ::clock_tree_built 1
 read_sdc $handoff/func_model.sdc
-source flow/reset_output_paths.sdc
+source constraints/func_reset_outputs.sdc
 set name pasodoble_feq_[string tolower $corner]
 read_sdc $handoff/${name}_transitions.sdc
 set library $name

@@ -26,6 +26,7 @@ sta::set_path_divider /
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_sdc constraints/func_scan.sdc
+read_sdc constraints/func_reset_outputs.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

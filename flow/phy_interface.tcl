@@ -4,8 +4,10 @@ set corner $::env(PHY_CORNER)
 source flow/handoff_libraries.tcl
 read_db build/flow/final.odb
 read_spef $::env(PHY_SPEF)
+set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_sdc constraints/func_scan.sdc
+read_sdc constraints/func_reset_outputs.sdc
 set_propagated_clock [all_clocks]
 
 # 5% on-chip variation, 10% on views that are typical only or made by hand

@@ -37,7 +37,7 @@ if {$side eq "flat"} {
   read_spef build/flow/final.spef
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
-  source flow/reset_output_paths.sdc
+  source constraints/func_reset_outputs.sdc
   set out [open $figures w]
   foreach {group direction clock budgets} $groups {
     foreach check {max min} {

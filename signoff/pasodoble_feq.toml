@@ -9,7 +9,7 @@ gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "constraints/func_scan.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_scan.sdc", "constraints/func_reset_outputs.sdc"]
 
 [[mode]]
 name = "shift"
