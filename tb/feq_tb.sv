@@ -2240,13 +2240,8 @@ module feq_tb;
 
   initial begin : main
     $timeformat(-9, 3, " ns", 0);
-
-    // the resets fall just after time zero, so that the reset synchronizers
-    // set before the first clock edge, as the power-on level sets them
-    core_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    core_rst_n <= #1ps 1'b0;
-    ring_rst_n <= #1ps 1'b0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     wt_data = '0;
     wt_valid = 1'b0;
     wt_last = 1'b0;
