@@ -99,6 +99,48 @@ proc plain_name {inst} {
   return [string map {. _ \\ {} [ _ ] {}} [$inst getName]]
 }
 
+# The tree builder can leave a register on a net that also feeds leaf
+# buffers, where its clock pin sees the trunk's slew (138 ps at TT on one
+# flop in r13, against a limit of 60). Such a register moves to the leaf net
+# of the nearest of those buffers.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf_buffers {}
+  set strays {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set cell [$load getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match BUF* $master] && [is_leaf [[$cell findITerm Y] getNet]]} {
+      lappend leaf_buffers $cell
+    } elseif {[regexp {^(S?DF|DFF)} $master]} {
+      lappend strays $load
+    }
+  }
+  if {![llength $leaf_buffers]} {
+    continue
+  }
+  foreach pin $strays {
+    set nearest ""
+    set best inf
+    foreach buffer $leaf_buffers {
+      set here [distance $buffer $pin]
+      if {$here < $best} {
+        set best $here
+        set nearest $buffer
+      }
+    }
+    $pin disconnect
+    $pin connect [[$nearest findITerm Y] getNet]
+    puts [format "%s clock moved from %s to the leaf of %s, %.1f um away" [[$pin getInst] getName] [$net getName] \
+      [$nearest getName] [expr {$best / [$block getDbUnitsPerMicron]}]]
+  }
+}
+
 # an SRAM clock pin loads as much as 25 flops. each SRAM gets a buffer of
 # its own at the level of the leaf buffer of its tree nearest to its clock
 # pin, fed from the same net, which puts it at the insertion delay of the
