@@ -550,10 +550,14 @@ how synthesis reads an asynchronous set, so a simulation sets them only when
 the input falls. A reset input that starts low at time zero never falls. Its
 synchronizer then sets only at its first clock edge, and the registers and
 assertions of the domain see their power-up state for one cycle more than in
-silicon. A simulation of the RTL therefore drives ``core_rst_n`` and
-``ring_rst_n`` high at time zero and low before the first edge of either
+silicon. A power-on simulation of the RTL therefore drives ``core_rst_n``
+and ``ring_rst_n`` high at time zero and low before the first edge of either
 clock, which sets both synchronizers as the level does at power-on. Outputs
-are judged from that fall.
+are judged from that fall. The testbench's own runs, which sign-off repeats
+on the netlists, hold both resets low from time zero instead. The PHY
+``enable`` pin is ANDed with ``core_rst_n`` itself, so a reset input that
+starts high passes the power-up value of the enable register to the pin for
+that instant, and the PHY model counts it as a rise.
 
 The PHY-domain reset cannot be applied this way, because its input is internal
 and is usually low from time zero. The RTL sets its synchronizer at the first
