@@ -621,20 +621,18 @@ Standard cells
 --------------
 
 The planned size is the synthesized count at ``STREAMS`` = 3, which replaces
-the requirements' estimate of about 52,000 cells. It is 75,750 standard cells
-from the flow's flat synthesis in run r11, without the SRAM and PHY macros.
-Nothing is padded or cut to approach the estimate.
+the requirements' estimate of about 52,000 cells. It is 76,411 standard cells
+from the flow's flat synthesis in run r14, without the SRAM and PHY macros
+(75,750 in r11, before the weight store held one bit fewer a slot, which
+changed the mapping of the logic around it).
 
 The table below is written by ``make size-table``, which runs a synthesis that
 keeps every module and a flat one beside it and tabulates both with
-``flow/size_by_unit.py``. Its flat count is 661 cells above r11's. The logic
-of the sources changed after r11 only in the weight store (three held subframe
-bits a slot instead of four), and the same settings on r11's sources give
-75,750 again, so the difference comes from that change.
+``flow/size_by_unit.py``. Its flat count equals r14's.
 
 .. include:: size_by_unit.rst
 
-The count lies about 24,000 cells (46%) above the estimate, and the excess is
+The count lies about 24,400 cells (47%) above the estimate, and the excess is
 in the datapath rather than in the streams, which take about 3,000 cells each.
 The five complex multipliers hold nearly half of the cells in the table. Each
 forms four 16 x 16 real products from registered byte partial products, and
@@ -989,3 +987,12 @@ PHY ``enable`` pin rose for zero time before the asynchronous set of the
 synchronizer, and the PHY model counted one rise too many. The pin is now also
 ANDed with ``core_rst_n``. With it, sign-off's gate-level simulation passes in
 run r11 (*r11: a clean build to SIGNOFF PASS*).
+
+Two more followed. Sign-off's equivalence check of r11 left bit 0 of the
+held subframe of each even weight slot (``u_wt.held_subframe``) to random
+cycles, because synthesis rebuilt that bit's next state from the slot's bank,
+which is the subframe's lowest bit. The weight store now holds bits 3 to 1
+only and takes bit 0 from the slot. The random-start test fired two
+assertions at the first clock edge, ``port_collision`` in ``stream_buf`` and
+``fifo_overflow`` in ``phy_rx``, which now hold off while their domain's
+reset is asserted. Neither change touches another register or a port.
