@@ -621,10 +621,11 @@ Standard cells
 --------------
 
 The planned size is the synthesized count at ``STREAMS`` = 3, which replaces
-the requirements' estimate of about 52,000 cells. It is 76,411 standard cells
-from the flow's flat synthesis in run r14, without the SRAM and PHY macros
-(75,750 in r11, before the weight store held one bit fewer a slot, which
-changed the mapping of the logic around it).
+the requirements' estimate of about 52,000 cells. It is 75,559 standard cells
+from the flow's flat synthesis in run r14, without the SRAM and PHY macros.
+Run r11 had 75,750 and r13 76,411. The weight store lost seven flops between
+them, and the rest of the difference is the mapping of the logic around
+them, which moves by a few hundred cells with any change to the netlist.
 
 The table below is written by ``make size-table``, which runs a synthesis that
 keeps every module and a flat one beside it and tabulates both with
@@ -632,7 +633,7 @@ keeps every module and a flat one beside it and tabulates both with
 
 .. include:: size_by_unit.rst
 
-The count lies about 24,400 cells (47%) above the estimate, and the excess is
+The count lies about 23,600 cells (45%) above the estimate, and the excess is
 in the datapath rather than in the streams, which take about 3,000 cells each.
 The five complex multipliers hold nearly half of the cells in the table. Each
 forms four 16 x 16 real products from registered byte partial products, and
