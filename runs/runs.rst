@@ -165,3 +165,14 @@ decided something is linked from the first column.
      - +4.86
      - 0
      - 0 router markers
+   * - `r13 <r13_rehearsal.rst>`_
+     - 84d02e9 (flow), 6a978f5 (sign-off)
+     - GDS and whole sign-off (SIGNOFF FAIL: slack, clocks, gatesim)
+     - 3
+     - 76,411 synthesized
+     - 29,106 (routed, with macros and taps)
+     - +9.31
+     - 0
+     - -7.21
+     - 0
+     - 0 router markers
