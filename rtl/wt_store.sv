@@ -27,7 +27,6 @@ module wt_store
 );
 
   localparam int SLOT_W = $clog2(2 * STREAMS);
-  localparam int STREAM_W = $clog2(STREAMS);
 
   localparam logic [1:0] EXPECT_HEADER = 2'd0;
   localparam logic [1:0] WRITE_SET = 2'd1;
@@ -130,16 +129,14 @@ module wt_store
 
   // write sequencing
   logic [1:0] state;
-  // an accepted header names a stream below STREAMS, so the upper bits of the
-  // 3-bit field are never held
-  logic [STREAM_W-1:0] set_stream;
+  logic [2:0] set_stream;
   logic       set_bank;
   logic [5:0] set_word;
   logic [7:0] set_row;
   logic       write_stall;
   logic       write;
 
-  assign write_stall = (wt_rd_en && wt_rd_bank == set_bank) || (wt_hold[set_bank] && engine_stream == 3'(set_stream));
+  assign write_stall = (wt_rd_en && wt_rd_bank == set_bank) || (wt_hold[set_bank] && engine_stream == set_stream);
   assign write = (state == WRITE_SET) && head_valid && !write_stall;
 
   assign pop = write || (head_valid && (state == DROP_SET || (state == EXPECT_HEADER && (accept || !header_known))));
@@ -180,7 +177,7 @@ module wt_store
   always_ff @(posedge clk) begin
     if (state == EXPECT_HEADER && pop && header_known) begin
       held_subframe[head_slot] <= head_subframe[3:1];
-      set_stream <= STREAM_W'(head_stream);
+      set_stream <= head_stream;
       set_bank <= head_bank;
       set_word <= '0;
       set_row <= 8'(head_stream) * 8'd50;
