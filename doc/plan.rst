@@ -621,19 +621,19 @@ Standard cells
 --------------
 
 The planned size is the synthesized count at ``STREAMS`` = 3, which replaces
-the requirements' estimate of about 52,000 cells. It is 75,559 standard cells
-from the flow's flat synthesis in run r14, without the SRAM and PHY macros.
-Run r11 had 75,750 and r13 76,411. The weight store lost seven flops between
-them, and the rest of the difference is the mapping of the logic around
-them, which moves by a few hundred cells with any change to the netlist.
+the requirements' estimate of about 52,000 cells. It is 76,411 standard cells
+from the flow's flat synthesis in run r15, without the SRAM and PHY macros.
+Run r11 had 75,750. The weight store lost six flops between them, and the
+rest of the difference is the mapping of the logic around them, which moves
+by a few hundred cells with any change to the netlist.
 
 The table below is written by ``make size-table``, which runs a synthesis that
 keeps every module and a flat one beside it and tabulates both with
-``flow/size_by_unit.py``. Its flat count equals r14's.
+``flow/size_by_unit.py``. Its flat count equals r15's.
 
 .. include:: size_by_unit.rst
 
-The count lies about 23,600 cells (45%) above the estimate, and the excess is
+The count lies about 24,400 cells (47%) above the estimate, and the excess is
 in the datapath rather than in the streams, which take about 3,000 cells each.
 The five complex multipliers hold nearly half of the cells in the table. Each
 forms four 16 x 16 real products from registered byte partial products, and
@@ -996,4 +996,8 @@ which is the subframe's lowest bit. The weight store now holds bits 3 to 1
 only and takes bit 0 from the slot. The random-start test fired two
 assertions at the first clock edge, ``port_collision`` in ``stream_buf`` and
 ``fifo_overflow`` in ``phy_rx``, which now hold off while their domain's
-reset is asserted. Neither change touches another register or a port.
+reset is asserted. Neither change touches another register or a port. The
+same treatment of bit 2 of ``u_wt.set_stream``, which also rests on random
+cycles, was tried in run r14 and taken back, because placement then put the
+FFT banks' read multiplexer west of all four banks and two of them faced
+away from it (*r14: the stream field trial*).

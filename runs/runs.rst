@@ -176,3 +176,14 @@ decided something is linked from the first column.
      - -7.21
      - 0
      - 0 router markers
+   * - `r14 <r14_stream_field.rst>`_
+     - 9fba90f
+     - func ECO (stopped; two FFT banks face away from their readers)
+     - 3
+     - 75,559 synthesized
+     -
+     - +10.10 (global route)
+     - 0
+     - +5.05 (global route)
+     - 0
+     - 0 router markers
