@@ -187,3 +187,14 @@ decided something is linked from the first column.
      - +5.05 (global route)
      - 0
      - 0 router markers
+   * - `r15 <r15_closing.rst>`_
+     - 414c1e9
+     - GDS and whole sign-off (SIGNOFF FAIL: clocks, one clock pin at 61.70 ps)
+     - 3
+     - 76,411 synthesized
+     - 29,094 (routed, with macros and taps)
+     - +9.95
+     - 0
+     - +3.30
+     - 0
+     - 0 router markers

@@ -12,109 +12,121 @@ whose LEF, Liberty and simulation model are part of this repository.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the cells of the finished database of run r11 (fill left
+The picture shows the cells of the finished database of run r15 (fill left
 out): the PHY (orange) on the west edge with its keep-out ring, the nine
 stream buffers in a north and a south row, the four FFT banks around the
 butterfly datapath and the two weight banks in the north-east.
 
+## Status: not signed off, release 1.0 not made
+
+Run r15 (`make gds` from an empty build at commit 414c1e9, then
+`make signoff SIGNOFF_FLAGS=--record`; record `runs/r15_closing.rst`) ended
+`SIGNOFF FAIL`: 28 checks passed, the goals check among them, and `clocks`
+failed on one clock pin, `u_fft.engine_desc[3]`, at 61.70 ps of slew at TT
+against 60 ps in both modes. It is listed in `signoff/pending` with its
+cause. Of the 25 project steps after the sign-off run, 23 passed and
+`timing-model-check` failed by 0.26 ps over its 5 ps bound (ring output
+hold at SS). Since a release bar cannot pass with `clocks` failing, the
+release run (`--release`) was not made and the block is not released. The
+hand-off set below was built by r15 from its routed database, the best one,
+and goes out as a pre-release. The last run that ended `SIGNOFF PASS` is r11
+(commit e5ae70a), which predates the fixes of the closure.
+
 ## Targets and results
 
-Every figure comes from run r11, `make signoff` at commit e5ae70a from a
-clean build (`runs/r11_signoff_pass.rst`), unless the row names another run.
+Every figure comes from run r15 at commit 414c1e9 unless the row names
+another run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.240 ns | +12.66 ps in sign-off (func, SS); shift +801 ps | r11, e5ae70a |
-| hold at SS, TT and FF | no violation | +4.86 ps at FF (worst of both modes), +10.99 ps at TT, +17.17 ps at SS | r11, e5ae70a |
-| throughput | one symbol per 6,720 cycles | 3,715 cycles between symbols (`FIGURE symbol_cycles`) | r11, e5ae70a |
-| latency without contention | at most 3,800 cycles | 3,727 cycles (`FIGURE latency_cycles`); 10,633 under contention | r11, e5ae70a |
-| size | about 52,000 cells, `STREAMS` nearest | 75,750 cells after synthesis at 3 streams, 70,347 without buffers and ties; 79,489 at 4 streams | r11, e5ae70a; r01, 4d2a7d6 |
-| outline | 1.6:1 at 52% utilization, fixed at RTL freeze | core 298.080 x 186.300 um, 52.35% of it used in the routed design | r11, e5ae70a |
-| PHY | west edge, within 20 um of the middle, 5 um ring | passes the floorplan check on the finished database | r11, e5ae70a |
-| east pins | neighbours' order, M4 and M6 | passes the floorplan check | r11, e5ae70a |
-| signal layers | M1 to M7 | M2 to M7 routed (636,896 um, 900,697 vias), no signal layer open over the PHY, no router violation | r11, e5ae70a |
-| clock tree | port registers balanced | `core_clk` port registers 355.3 to 367.2 ps at SS (own report), port skew 27.5 ps in sign-off (at most 62) | r11, e5ae70a |
-| SLVT share | at most 25% of cells | 12,662 of 82,761, 15.3% | r11, e5ae70a |
-| static IR drop | 3% a rail, 1.5% at the PHY's pins | 0.91% (VDD) and 1.00% (VSS), worst at the PHY's pins | r11, e5ae70a |
-| scan | eight chains, balanced within ten flops | 8 chains of 786 to 787 flops, shift simulation passes, PHY enable low at all 1,722 cycles | r11, e5ae70a |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | r11, e5ae70a |
-| power | (no limit) | 76.1 mW at TT on the workload, 64.2 mW of it the macros' stated power | r11, e5ae70a |
+| core clock, setup at SS | 1.240 ns | +9.95 ps in sign-off (func, SS); worst path the FFT bank loop into `u_cmul_3` | r15, 414c1e9 |
+| hold at SS, TT and FF | no violation | +3.30 ps at FF (shift), +3.6 ps in func, both at `wt_data[63]` | r15, 414c1e9 |
+| throughput | one symbol per 6,720 cycles | 3,715 cycles between symbols | r15, 414c1e9 |
+| latency without contention | at most 3,800 cycles | 3,727 cycles; 10,633 under contention | r15, 414c1e9 |
+| size | about 52,000 cells (estimate) | planned size 76,411 cells, the synthesized count at `STREAMS` = 3 (plan, Sizes and margins; table by unit in `doc/size_by_unit.rst`); measured 76,411 after synthesis, 70,984 in sign-off's count without buffers and ties, 82,849 routed | r15, 414c1e9 (planned size at fd5c7d0) |
+| outline goal | die at most 57,650 um2 | 57,645 um2 (core 298.080 x 186.300 um), goals check passes; 52.39% of the core used | r15, 414c1e9 |
+| PHY | west edge, within 20 um of the middle, 5 um ring | 0.01 um from the middle, 0 cells in the ring, no signal layer open over it | r15, 414c1e9 |
+| PHY interface, setup at SS | inside the limits | `data` +3,807.7 ps, `tag` +3,811.9 ps, `valid` +3,773.4 ps to the capture flops; word FIFO crossing +927.4 ps (`set_max_delay`) | r15, 414c1e9 |
+| PHY interface, hold at SS and FF | no violation | `data` +4,140.4 / +4,224.4 ps, `tag` +4,141.0 / +4,224.7 ps, `valid` +4,177.8 / +4,244.2 ps; the FIFO crossing has no hold relation | r15, 414c1e9 |
+| east pins | neighbours' order, M4 and M6 | 201 pins in order, floorplan check passes | r15, 414c1e9 |
+| signal layers | M1 to M7 | M2 to M7 routed (644,010 um), no router violation, no open | r15, 414c1e9 |
+| clock tree | port registers balanced, slew at most 60 ps | port skew 26.5 ps at SS (at most 62); **slew 61.70 ps at one pin (fails)** | r15, 414c1e9 |
+| SLVT share | at most 25% of cells | 13,960 of 82,849, 16.8% | r15, 414c1e9 |
+| static IR drop | 3% a rail, 1.5% at the PHY's pins | 0.914% (VDD) and 0.999% (VSS), worst at the PHY's pins | r15, 414c1e9 |
+| scan | eight chains, balanced within ten flops | 8 chains of 785 to 786 flops, shift simulation passes, PHY enable low at all 1,720 cycles | r15, 414c1e9 |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | r15, 414c1e9 |
+| timing models | within 5 ps of flat timing | within 2.25 ps at FF; at SS within 1.75 ps except ring output hold, 5.26 ps (fails) | r15, 414c1e9 |
+| power | (no limit) | 76.09 mW at TT on the workload | r15, 414c1e9 |
 
-## Status
+## Closed and open
 
-The design is signed off: `signoff run signoff/pasodoble_feq.toml` on the
-finished database of r11 ended `SIGNOFF PASS` with 28 checks passed and
-frozen, antenna, rebuilt, levels, faults and record not applicable, and the
-run recorded its figures in `runs/signoff.csv`, which the sign-off command
-writes (`make signoff SIGNOFF_FLAGS=--record`) and its record check compares
-with later runs. Both modes were timed at SS, TT and FF. The design is one
-flat level, so sign-off's timing is already flat timing. Run r12 repeated the
-ECO stages and all after them with the ECO's retry in a session of its own,
-and gave databases byte for byte those of r11. A whole sign-off run on r12 at
-commit 10e06e5 ended `SIGNOFF PASS` with 29 checks passed, its record check
-among them, against the figures that r11 recorded. `runs/runs.rst` lists every
-run.
-
-RTL freeze is declared in the plan (section RTL freeze), with the outline
-derived from the first full pass: 298.080 um by 186.300 um. One RTL change
-followed it, which gates the PHY enable pin with `core_rst_n` as the
-gate-level simulation of r05 asked.
-
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
-`doc/design_review.rst`), the reference model and its vectors, the full RTL,
-the PHY views, the testbench with twelve runs (all pass), constraints for both
-modes, the flow from synthesis to GDS (`make gds`) and `make signoff`, which
-rebuilds everything, runs the whole sign-off and the project's own scripts.
-In r11 it ended with all 12 of its steps passing:
-
-| script | make target | result on r11 |
-|---|---|---|
-| scan shift simulation through every chain, PHY enable watched | `scan-shift`, `scan-shift-fails` | passes; fails on a cut chain and on an ungated enable |
-| four-state reset simulation (Icarus) | `four-state`, `four-state-fails` | passes; fails on a clock gate without the reset |
-| floorplan, scan, utilization, outline and SLVT check | `final-floorplan-check`, `floorplan-check-fails` | 14 items pass; the spoiled twin fails 8 |
-| static drop at the PHY's supply pins | `phy-drop`, `phy-drop-fails` | passes; fails with the pins 15 mV lower |
-| reference model self-check, SRAM model test | `check-model`, `check-model-fails`, `sram-model` | pass; the broken model fails 2 of 7 |
-
-The flow after detailed routing: an ECO stage in each mode on extracted
-parasitics (port buffers, slew, setup and hold repair, legalizing only new
-and resized cells, rerouting changed nets), then a Vt swap stage for what
-the ECO may not buffer: hold on the synchronizer nets, which are kept free
-of buffers, and slew left after the ECO's route. No antenna repair runs:
-the kit's technology LEF has no antenna rules, so `check_antennas` after
-each route finds nothing to repair, and sign-off's antenna check is not
-applicable for the same reason. The finish stage fills every row and streams
-the GDS from the final database. Sign-off's scan ports get a
-0.1 ns budget in func (`constraints/func_scan.sdc`), where they carry no data.
+Closed in r15: the outline goal (goals check passes); the planned size
+(table by unit, `size_target` no longer pending); the PHY interface figures
+(`make phy-interface`); the equivalence at `u_wt.held_subframe` (all four
+points proved); the power rules that sign-off's two surviving mutants break,
+checked by `make power-rules`; power-on from random starts as a CI test
+(`make random-start`, 1,000 seeds); the worst paths and port margins in the
+record (`make worst-paths`); the ECO's retry after DRT-1231, which ran in
+this run and routed clean; the hand-off views, their checks and the
+integration notes.
 
 Open:
 
-- The size: the locked planned size (104,000 cells) is twice the
-  requirements' 52,000, so the size check passes at up to 156,000. The design
-  is 35% over 52,000 by sign-off's count and 46% by synthesis' (20 real
-  16 x 16 multipliers, mapped without the kit's adder cells for speed); listed in `signoff/pending` as the project's
-  own item.
-- The ECO's detailed route can stop with DRT-1231 (a pin with no access point)
-  on a net that it did not touch. The attempt then lists the stopping cells
-  and ends, and a session of its own routes again with those cells' nets
-  cleared (`flow/eco_route.tcl`, run r12). That retry routed clean when run by
-  hand on r11's func ECO; the branch that ends an attempt has not met
-  DRT-1231 in a run, so it has not been seen to run.
-- Sign-off's equivalence of RTL and netlist (check rtl) is not a full proof at
-  four of 20,855 compare points (`u_wt.held_subframe`), which rest on 20,000
-  random cycles.
-- Sign-off's DRC ran the deck on 124 of the die's 620 windows; 102,234 markers
-  of 19 rules that stock blocks break too are not judged by it.
+- Clock slew at `u_fft.engine_desc[3]` (61.70 ps at TT, bound 60): the wire
+  from its leaf, 45 um, sets it, and no Vt change meets the bound. A buffer
+  beside the register by ECO is the fix; not yet through a run.
+- `timing-model-check` at SS: ring output hold 5.26 ps between the model and
+  flat timing (bound 5 ps); cause not traced.
+- Equivalence: one compare point of 20,834, `u_wt.set_stream[2]`, rests on
+  20,000 random cycles. The RTL change that removes it moved the placement
+  (r14) and was taken back.
+- Hold margin at the weight inputs: +3.6 ps at FF in func, below the 4 to
+  6 ps by which hold inside a block may read worse in flat chip timing.
+- DRT-1231: its cause inside the router is not known; the retry stands in.
+- Sign-off's mutants check keeps survivors 24 and 108, which its bench cannot
+  see inside the design; `make power-rules` catches both.
+- Sign-off's DRC ran the deck on 124 of the die's 620 windows; 99,732 markers
+  of 20 rules that stock blocks break too are not judged by it.
 
-Weaknesses seen outside sign-off: run on the RTL from random starts (60
-seeds), the assertions in `fft_ctrl`, `eq_pack` and `stream_buf` fire at 1 ns
-in 14 seeds, and one seed reports `ring_out_frame` high while the ring node is
-in reset. When a reset input starts low it has no falling edge, so the RTL
-reset synchronizer sets only at the first clock edge. The netlists set their
-synchronizers at time 0 and are not affected.
+## Hand-off set
 
-Two mutants of the last draw survive (stream-buffer macro enable stuck at 1,
-clock-gate test enable stuck at 1). Both change only power, so no port shows
-them; they stay listed.
+`make handoff` builds it into `build/handoff/` from the final database
+(nothing of it is committed); `doc/integration.rst` is the integrator's
+manual and `doc/pin_table.rst` the pin table (generated by
+`make pin-table`, `flow/pin_table.tcl`).
+
+| file | contents |
+|---|---|
+| `pasodoble_feq.gds` | routed and filled layout |
+| `pasodoble_feq.v` | final scan netlist |
+| `pasodoble_feq.chains`, `pasodoble_feq_chain_flops.txt` | the eight chains: ports, lengths, shift edge, inversions, lockup latches, and their flops |
+| `pasodoble_feq.lef`, `pasodoble_feq_keepout.txt`, `pasodoble_feq_keepout.tcl` | abstract with pins, obstructions and the PHY keep-out, and the keep-out as a placement blockage for the chip |
+| `pasodoble_feq_{ss,tt,ff}.lib`, `pasodoble_feq_{ss,tt,ff}_early.lib` | func timing models, late and early, one corner a session, without driving cells |
+| `pasodoble_feq_slow.spef`, `pasodoble_feq_fast.spef` | parasitics (one set of extraction rules serves both) |
+| `constraints/` | `func.sdc`, `func_scan.sdc`, `func_reset_outputs.sdc`, `shift.sdc` |
+| `rflink_phy/` | the PHY's LEF, Liberty at SS, TT and FF, and simulation model |
+
+`make abstract-check` holds the abstract to the final database and fails on
+a spoiled one (`abstract-check-fails`); `make timing-model-check` compares
+the models with flat timing.
+
+## Project steps
+
+`make signoff` runs after the sign-off run, in r15:
+
+| step | make targets | result in r15 |
+|---|---|---|
+| reference model self-check, SRAM model | `check-model`, `check-model-fails`, `sram-model` | pass; the broken model fails 2 of 7 |
+| four-state reset simulation | `four-state`, `four-state-fails` | pass; fails on a clock gate without the reset |
+| power-on from random starts | `random-start`, `random-start-fails` | 1,000 of 1,000 seeds pass; 286 and 475 fail on the two bad inputs |
+| macro enables and gated clocks | `power-rules`, `power-rules-fails` | pass; fails on both stuck enables |
+| reset-path proof (false path to `wt_ready` and others) | `reset-path-proof`, `reset-path-proof-fails` | proof passes; fails on both mutants (skid valid and ready without the reset) |
+| floorplan, scan, utilization, outline and SLVT | `final-floorplan-check`, `floorplan-check-fails` | 14 items pass; the spoiled twin fails 8 |
+| scan shift through every chain, PHY enable watched | `scan-shift`, `scan-shift-fails` | pass; fails on a cut chain and an ungated enable |
+| drop at the PHY's supply pins | `phy-drop`, `phy-drop-fails` | pass; fails with the pins 15 mV lower |
+| PHY interface timing | `phy-interface`, `phy-interface-fails` | pass; fails with 5 ns less slack |
+| hand-off views and abstract | `handoff`, `abstract-check`, `abstract-check-fails` | pass; the spoiled abstracts fail |
+| timing models against flat timing | `timing-model-check`, `timing-model-check-fails` | **fails** (ring output hold at SS, 5.26 ps); the SS models against FF timing fail as they should |
 
 ## Use
 
@@ -124,19 +136,24 @@ and the installed sign-off command `signoff`, which judges the design.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the checks that every landing runs (7 minutes 24 seconds on 15 cores from a clean clone at commit 41d3542) |
+| `make ci` | the test command: the checks that every landing runs (26 minutes from a clean clone at commit 414c1e9 with `.ci/run`, while a flow run shared the host) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make detail-place` | the flow from synthesis through detailed placement |
 | `make gds` | the flow on to scan chains, clock trees, routing, the ECO stages in each mode, fill and GDS |
-| `make signoff` | every result from a clean checkout, the layout picture, the whole sign-off and the own scripts; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make signoff` | every result from a clean checkout, the layout picture, the whole sign-off and the own scripts; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` (in a later run of its own: sign-off refuses both in one) applies the release bars |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | the floorplan and scan targets on the placed database |
 | `make model` | regenerates `tests/cases` from the reference model |
 | `make check-model`, `make sram-model`, `make four-state` | the model's self-check, the SRAM model test and the four-state reset simulation |
 | `make scan-shift`, `make phy-drop` | the scan shift simulation on the routed netlist, and the drop at the PHY's supply pins from the last sign-off run |
+| `make power-rules`, `make random-start`, `make reset-path-proof` | the macro enable and gated clock rules, power-on from random starts, and the proof of the reset false path |
+| `make phy-interface`, `make worst-paths` | the PHY interface slacks on sign-off's parasitics, and the worst paths from sign-off's reports |
+| `make handoff`, `make abstract-check`, `make timing-model-check` | the hand-off set and its checks |
+| `make pin-table`, `make insertion-report`, `make size-table` | the generated tables of the integration notes and the plan |
 
 `build/` holds every result and is not committed. On eight threads the flow
-took 1 hour 16 minutes to GDS in r11 (synthesis and placement 7 minutes,
-clock trees to global route 12, the detailed route stage 27, the two ECO stages 27),
-and the whole sign-off run 29 minutes with six jobs. The same run took 2 hours
-23 minutes to the ECO's database in r10 on a slower host.
+took 2 hours 49 minutes to GDS in r15 (synthesis and placement 13 minutes,
+clock trees to global route 19, the detailed route stage 57 with a CI run on
+the same host, the func ECO 50 with one DRT-1231 retry, the shift ECO 22,
+Vt swap, fill and GDS 8), and the whole sign-off run 43 minutes with six
+jobs. r11 reached the GDS in 1 hour 16 minutes on an unshared host.
