@@ -9,11 +9,12 @@ the RF-link PHY ``rflink_phy``, which is integrated inside the block and
 delivered with it. The chip sees a rectangle with signal pins on three edges,
 supply pins on M8 and M9 and a PHY keep-out that reaches past the west edge.
 
-Every figure in this manual comes from run r11, ``make signoff`` from a clean
-build at commit e5ae70a (*r11: a clean build to SIGNOFF PASS*), unless it
-names another run. Run r12 rebuilt the stages from the ECO on and produced a
-final database, netlist and GDS identical to r11's, and the figures hold for
-it too. Figures marked as estimates rest on an abstract view or on the
+Every figure in this manual comes from run r15, ``make gds`` and
+``make signoff`` from a clean build at commit 414c1e9 (*r15: the closing run,
+one clock pin over the slew bound*), unless it names another run. That run
+did not sign the block off: one clock pin inside the block is 1.7 ps over the
+clock slew bound, and the hand-off set below is a pre-release built from
+its database. Figures marked as estimates rest on an abstract view or on the
 typical-only SRAM models.
 
 
@@ -47,7 +48,7 @@ Pins
 Signal pins are on M4 and M6. The table gives the order of the groups along
 each edge. The position of every pin is listed in *Pasodoble-FEQ pins*, which
 ``make pin-table`` generates from the finished database, and whose committed
-copy comes from r11's.
+copy comes from r15's.
 
 =====  =====  ========================================  ====================  =====  ======
 edge   order  pins                                      position (um)         pitch  layer
@@ -132,7 +133,7 @@ The block's figures are estimates, because the power of the SRAMs and the PHY
 is their stated power. The chip's own drop must stay within 4.1 mV on ``VDD``
 and 3.5 mV on ``VSS`` at the M9 pins over the PHY (x 5.36 to 30.56), and
 within 14.6 mV and 14.0 mV at the others. The project's drop check at the
-PHY's pins (``make phy-drop``) read 6.40 mV and 7.00 mV in r11.
+PHY's pins (``make phy-drop``) read 6.40 mV and 7.00 mV in r11 and in r15.
 
 
 Clocks
@@ -149,37 +150,36 @@ midway between its early and late arrival, from the block's clock pin with
 no source latency. Port registers are the registers that a port reaches, or
 that drive a port, through gates alone. ``make insertion-report`` computes
 them with the extracted parasitics, one corner a session, and the table gives
-its figures for r11. The kit has one set of extraction rules, and the three corners share
+its figures for r15. The kit has one set of extraction rules, and the three corners share
 their parasitics.
 
 ==============  =======================  ======  =========  ============  ============  ============
 clock           registers                count   corner     min (ps)      max (ps)      mean (ps)
 ==============  =======================  ======  =========  ============  ============  ============
-``core_clk``    all east port registers  543     SS         349.4         367.8         360.9
-\               \                        \       TT         264.9         279.7         274.2
-\               \                        \       FF         217.8         231.0         225.7
-\               ``wt_*``                 134     SS         349.4         361.4         355.3
-\               ``rs_*``                 202     SS         355.3         365.1         362.8
-\               ``eq_*``                 207     SS         354.3         367.8         362.6
-\               all registers            5,625   SS         300.1         426.3         354.8
-\               \                        \       TT         223.4         333.7         267.0
-\               \                        \       FF         180.2         281.1         217.6
-``ring_clk``    ring port registers      61      SS         108.4         111.0         109.7
-\               \                        \       TT         76.9          79.1          77.9
-\               \                        \       FF         59.5          61.5          60.4
-``phy_clk``     PHY capture registers    69      SS         177.8         195.0         192.4
-\               \                        \       TT         127.4         142.8         140.4
-\               \                        \       FF         99.8          114.1         111.9
+``core_clk``    all east port registers  543     SS         327.1         359.3         337.5
+\               \                        \       TT         250.3         277.3         259.0
+\               \                        \       FF         207.0         230.8         214.8
+\               ``wt_*``                 134     SS         330.8         352.5         348.1
+\               ``rs_*``                 202     SS         329.1         341.8         333.7
+\               ``eq_*``                 207     SS         327.1         359.3         334.2
+\               all registers            5,619   SS         301.1         377.4         332.9
+\               \                        \       TT         225.3         290.5         252.2
+\               \                        \       FF         182.7         242.0         206.7
+``ring_clk``    ring port registers      61      SS         110.8         114.3         112.9
+\               \                        \       TT         78.5          81.8          80.4
+\               \                        \       FF         60.7          63.9          62.5
+``phy_clk``     PHY capture registers    69      SS         150.7         156.1         154.2
+\               \                        \       TT         106.7         111.3         109.9
+\               \                        \       FF         82.7          86.8          85.7
 ==============  =======================  ======  =========  ============  ============  ============
 
 The port budgets count from the mean arrival over all registers of the clock
-(macros aside), which sign-off measured the same way (354.8, 267.0 and
-217.6 ps for ``core_clk``). For ``ring_clk`` that mean is 109.8, 78.0 and
-60.3 ps. The budgets assume that the estimator's and the demapper's registers
+(macros aside): 332.9, 252.2 and 206.7 ps for ``core_clk`` at SS, TT and
+FF, and 112.9, 80.4 and 62.5 ps for ``ring_clk``. The budgets assume that the estimator's and the demapper's registers
 are clocked at that insertion delay behind the block's ``core_clk`` pin. A
 different arrival moves the difference from one side's budget to the
-other's. The port registers of each interface lie within 14 ps of one
-another at every corner. The ``phy_clk`` figures rest on the PHY's own
+other's. The weight input registers are clocked 15.2 ps after that mean at SS (in
+r11, 0.5 ps), which takes as much from the weight inputs' hold margin. The ``phy_clk`` figures rest on the PHY's own
 Liberty view (estimate) and concern the chip only through the PHY.
 
 
@@ -193,7 +193,7 @@ register outside, its setup included. Every port has a minimum delay of 0.
 Setup uncertainty is 40 ps, hold uncertainty 10 ps, with 5% OCV on cells and
 wires.
 
-The table gives the budgets and the worst slack of the port paths of r11,
+The table gives the budgets and the worst slack of the port paths of r15,
 from sign-off's timing of the finished database. ``make insertion-report``
 reads the same database, parasitics and constraints and gives the same
 figures. It also gives the hold slack of ``rs_ready`` at SS, which sign-off's
@@ -203,25 +203,26 @@ that pin.
 ========================================  =====  ===========  ===========  ==========  ==========
 ports                                     dir    budget (ps)  setup, SS    hold, SS    hold, FF
 ========================================  =====  ===========  ===========  ==========  ==========
-``wt_data``, ``wt_valid``, ``wt_last``    in     560          +137.5       +72.4       +16.9
-``wt_ready``                              out    560          +81.0        +167.7      +87.4
-``rs_data``, ``rs_valid``, ``rs_last``    out    620          +48.2        +98.3       +47.4
-``rs_ready``                              in     620          +40.4        +105.2      +44.6
-``eq_data``, ``eq_valid``, ``eq_last``    out    500          +161.7       +99.7       +49.2
-``eq_ready``                              in     500          +225.7       +76.7       +23.8
-``ring_in_data``, ``ring_in_frame``       in     4,000        +5,394.5     +58.9       +20.0
-``ring_out_data``, ``ring_out_frame``     out    4,000        +5,807.8     +95.2       +44.9
+``wt_data``, ``wt_valid``, ``wt_last``    in     560          +201.0       +57.9       +3.6
+``wt_ready``                              out    560          +453.4       +149.0      +78.7
+``rs_data``, ``rs_valid``, ``rs_last``    out    620          +348.5       +92.5       +46.0
+``rs_ready``                              in     620          +59.1        +89.6       +31.4
+``eq_data``, ``eq_valid``, ``eq_last``    out    500          +485.4       +95.8       +49.7
+``eq_ready``                              in     500          +247.3       +74.6       +20.2
+``ring_in_data``, ``ring_in_frame``       in     4,000        +5,369.3     +78.7       +30.2
+``ring_out_data``, ``ring_out_frame``     out    4,000        +5,798.1     +113.8      +52.1
 ========================================  =====  ===========  ===========  ==========  ==========
 
-The tightest setup paths are ``rs_ready``, which drives the enables of the
-reference-signal output register directly, and ``rs_valid``, which passes a
-gate with the synchronized core reset. The tightest hold path is
-``wt_data[63]`` into the weight input register, +16.9 ps at FF. With the
-minimum budget of 0, a weight bit may change at the pin no earlier than the
-block's mean clock arrival, counting the estimator's own clock arrival,
-clock-to-output and wire. The 16.9 ps beyond that should be kept in reserve,
-because hold inside a block usually reads a few ps worse in flat timing at
-the chip level than in the block's own timing.
+The tightest setup path is ``rs_ready``, which drives the
+enables of the reference-signal output register directly. The tightest hold
+path is ``wt_data[63]`` into the weight input register, +3.6 ps at FF (r11:
++16.9 ps). With the minimum budget of 0, a weight bit may change at the pin
+no earlier than the block's mean clock arrival, counting the estimator's own
+clock arrival, clock-to-output and wire. Hold inside a block usually reads 4
+to 6 ps worse in flat timing at the chip level than in the block's own
+timing, so the 3.6 ps do not cover it: the chip should time the weight
+inputs flat, or give them a few ps of hold on its side, until the block
+regains the margin.
 
 ``core_rst_n`` and ``ring_rst_n`` have a maximum delay of 4.0 ns from the pin
 to their reset synchronizers and no hold check, and the worst of them used
@@ -306,7 +307,8 @@ chain    flops  shift   contents
 =======  =====  ======  ===========================================================
 
 The shift column gives the cycles from a bit at ``scan_in`` to the same bit
-at ``scan_out``, as measured by the scan shift simulation of r11
+at ``scan_out``, as measured by the scan shift simulation of r11 (in r15
+the chains hold 785 to 786 flops)
 (``make scan-shift``). Chain 0 shifts in one cycle fewer than it has flops
 because of its falling-edge head.
 
@@ -379,8 +381,10 @@ PHY views                the LEF, the Liberty views at SS, TT and FF and the sim
 The chip reads both models of a corner, the late one with ``read_liberty
 -max`` and the early one with ``read_liberty -min``. Timed so in a wrapper
 with the budgets of ``constraints/func.sdc``, every port group's setup and
-hold slack lies within 3 ps of flat timing of the final netlist and SPEF at
-SS and FF (``make timing-model-check``, which fails beyond 5 ps). The models
+hold slack lies within 2.25 ps of flat timing of the final netlist and SPEF
+at SS and FF, except the ring output hold at SS, where the model reads
+5.26 ps more than flat timing (``make timing-model-check``, which fails
+beyond 5 ps, failed there in r15). The models
 carry no on-chip variation, because the model writer leaves the derates out,
 and the chip's own derate reaches only their output arcs. Flat timing with
 the block's 5% derates reads the input groups 42 to 59 ps lower at SS and 26
@@ -394,8 +398,9 @@ flat timing, and sign-off judges the flat database, not these views.
 
 ``make signoff`` rebuilds every result from a clean checkout, from synthesis
 to GDS with the ECO stages, and runs the whole sign-off and the project's own
-checks. It took about two hours in r11 (1 hour 16 minutes to GDS on eight
-threads, 29 minutes of sign-off with six jobs). ``make handoff`` then writes
+checks. In r15 the flow took 2 hours 49 minutes to GDS on eight threads on
+a shared host (1 hour 16 minutes in r11), and sign-off 43 minutes with six
+jobs. ``make handoff`` then writes
 the views of that database. ``make pin-table`` regenerates
 *Pasodoble-FEQ pins* in a few seconds, and ``make insertion-report`` took
 206 s for its three corners on two threads for r11's database.
@@ -411,17 +416,18 @@ These items of the block stay open, and the first two concern the chip:
   chip's own DRC must cover the whole block.
 * Capture (``scan_mode`` high, ``scan_en`` low) is not a timed mode. Only
   ``func`` and ``shift`` were signed off.
-* Sign-off's equivalence of RTL and netlist is not a full proof at four of
-  20,855 compare points (``u_wt.held_subframe``), which rest on 20,000 random
-  cycles.
-* The ECO's detailed route can stop with DRT-1231 on a net that it did not
-  touch. The retry in a session of its own routed clean when run by hand on
-  r11's ECO, but the branch that ends an attempt has not met the error in a
-  run.
-* The design is 35% over the planned 52,000 cells by sign-off's count and
-  46% by synthesis' count. The locked size check passes.
-* Run on the RTL from random starts, assertions fire at 1 ns in 14 of 60
-  seeds, and one seed shows ``ring_out_frame`` high during ring reset. The
-  netlists set their synchronizers at time 0 and do not show it.
-* Two mutants survive, a stream-buffer macro enable and a clock-gate test
-  enable stuck at 1. Both change only power.
+* One clock pin, ``u_fft.engine_desc[3]``, has 61.70 ps of slew at TT against
+  the 60 ps bound, because the wire from its leaf buffer is 45 um long; a
+  buffer beside it by ECO is the fix, not yet through a run.
+* The timing models read the ring output hold at SS 5.26 ps better than flat
+  timing; the cause is not traced.
+* The weight inputs leave +3.6 ps of hold at FF (above).
+* Sign-off's equivalence of RTL and netlist is not a full proof at one of
+  20,834 compare points (``u_wt.set_stream[2]``), which rests on 20,000
+  random cycles.
+* The ECO's detailed route can stop with DRT-1231 on a pin of a cell that it
+  did not move. In r15 it stopped once, and the retry in a session of its
+  own routed clean; the cause inside the router is not known.
+* Two mutants survive sign-off's draw, a stream-buffer macro enable and a
+  clock-gate test enable stuck at 1. Both change only power, and the
+  project's ``make power-rules`` catches both.

@@ -139,8 +139,9 @@ Items of the closure
    (``rs_data[3]``). The input hold margin at FF, 3.6 ps, is below the 4 to
    6 ps by which hold inside a block usually reads worse in flat chip
    timing; the integrator should time the weight inputs flat or the block
-   should gain hold margin on them in the next pass (a hold margin of 10 ps
-   on the east input paths in the func ECO). Next for setup margin: place
+   should gain hold margin on them in the next pass. The cause is the clock tree: the weight input
+   registers are clocked 15.2 ps after the mean of all registers at SS, on
+   which the budgets count (0.5 ps in r11). Next for setup margin: place
    ``u_cmul_3`` beside the twiddle table and the butterfly's output
    registers (the bank loop's three worst paths start there), useful skew
    on its capture registers, SLVT on the multiplier's partial-product
@@ -157,9 +158,8 @@ The clock tree stage moves a register that the tree builder left on a trunk
 net to the nearest leaf (fix d330722, which took this pin from 138 ps in r13).
 Here the nearest leaf of the FFT bank 0 gated tree,
 ``clkbuf_leaf_47_u_fft.bank[0].u_bank.clk``, lies 45.0 um away, and the wire
-gives the pin 61.70 ps at TT. A session at TT on the final database
-(``flow/clock_slew.tcl``, measurement only) read the same 61.70 ps as
-sign-off. Moving the leaf buffer to the super-low Vt gave 59.90 ps, and the
+gives the pin 61.70 ps at TT. An OpenROAD session at TT on the final database with the run's SPEF read
+the same 61.70 ps as sign-off. Moving the leaf buffer to the super-low Vt gave 59.90 ps, and the
 three buffers above it as well 59.87 ps: the wire sets the slew, and a bound
 less 1 ps of margin is not met by Vt alone. The fix is a buffer of its own
 beside the register, placed and routed as an ECO on the routed database
