@@ -6,10 +6,11 @@
 # the stopping cells and ends with status 3, and flow.mk runs this script
 # again in a session of its own (ECO_RETRY set): the placed ECO database is
 # read again, the nets of every listed cell lose their wires, and the route
-# starts afresh.
+# starts afresh. flow/clock_slew.tcl routes its buffers the same way
+# (ECO_MODE slew).
 if {[info exists ::env(ECO_RETRY)]} {
   set mode $::env(ECO_MODE)
-  set output [dict get {func eco_func shift eco} $mode]
+  set output [dict get {func eco_func shift eco slew clock_slew} $mode]
   read_db build/flow/${output}_placed.odb
   set block [ord::get_db_block]
   set file [open build/flow/${output}_cleared.txt]

@@ -139,7 +139,7 @@ flow_eco := flow/eco.tcl flow/eco_route.tcl flow/spef.tcl flow/extraction.tcl fl
 # The ECO routes in the session that edits. Where the router stops on a pin
 # with no access point (status 3), a session of its own routes again, three
 # times at most.
-flow_eco_run = ECO_MODE=$(1) $(flow_openroad) -log $(flow_build)/eco_$(1).log flow/eco.tcl; status=$$?; \
+flow_eco_run = ECO_MODE=$(1) $(flow_openroad) -log $(flow_build)/eco_$(1).log $(or $(2),flow/eco.tcl); status=$$?; \
   for retry in 1 2 3; do \
     [ $$status -eq 3 ] || break; \
     ECO_MODE=$(1) ECO_RETRY=$$retry $(flow_openroad) -log $(flow_build)/eco_$(1)_retry$$retry.log flow/eco_route.tcl; status=$$?; \
@@ -156,18 +156,29 @@ $(flow_build)/eco.odb: $(flow_build)/eco.key
 	SPEF_STAGE=eco_func $(flow_openroad) -log $(flow_build)/eco_func_spef.log flow/spef.tcl
 	$(call flow_eco_run,shift)
 
-# the last misses mended by cells of another Vt, one mode a session
-$(eval $(call flow_key,vt_swap,$(flow_build)/eco.odb flow/vt_swap.tcl $(flow_eco)))
+# clock pins over the typical corner's slew bound get a buffer of their own
+# (flow/clock_slew.tcl), routed as in the ECO
+$(eval $(call flow_key,clock_slew,$(flow_build)/eco.odb flow/clock_slew.tcl flow/handoff_libraries.tcl views/rflink_phy_tt.lib $(flow_eco)))
+
+$(flow_build)/clock_slew.odb: $(flow_build)/clock_slew.key
+	SPEF_STAGE=eco $(flow_openroad) -log $(flow_build)/eco_spef.log flow/spef.tcl
+	SLEW_STEP=edit $(call flow_eco_run,slew,flow/clock_slew.tcl)
+
+# the last misses mended by cells of another Vt, one mode a session, once
+# the clock pins are seen inside the slew bound
+$(eval $(call flow_key,vt_swap,$(flow_build)/clock_slew.odb flow/vt_swap.tcl flow/clock_slew.tcl $(flow_eco)))
 
 $(flow_build)/vt_swap.odb: $(flow_build)/vt_swap.key
-	SPEF_STAGE=eco $(flow_openroad) -log $(flow_build)/eco_spef.log flow/spef.tcl
+	SPEF_STAGE=clock_slew $(flow_openroad) -log $(flow_build)/clock_slew_spef.log flow/spef.tcl
+	SLEW_STEP=check $(flow_openroad) -log $(flow_build)/clock_slew_check.log flow/clock_slew.tcl
 	SWAP_MODE=func $(flow_openroad) -log $(flow_build)/vt_swap_func.log flow/vt_swap.tcl
 	SWAP_MODE=shift $(flow_openroad) -log $(flow_build)/vt_swap_shift.log flow/vt_swap.tcl
 
-.PHONY: global-route detail-route eco vt-swap
+.PHONY: global-route detail-route eco clock-slew vt-swap
 global-route: $(flow_build)/global_route.odb
 detail-route: $(flow_build)/detail_route.odb
 eco: $(flow_build)/eco.odb
+clock-slew: $(flow_build)/clock_slew.odb
 vt-swap: $(flow_build)/vt_swap.odb
 
 # fill, final database and GDS

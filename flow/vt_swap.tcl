@@ -1,5 +1,5 @@
 set mode $::env(SWAP_MODE)
-lassign [dict get {func {eco vt_swap_func} shift {vt_swap_func vt_swap}} $mode] input output
+lassign [dict get {func {clock_slew vt_swap_func} shift {vt_swap_func vt_swap}} $mode] input output
 read_db build/flow/$input.odb
 source flow/libraries.tcl
 set db [ord::get_db]
@@ -10,8 +10,8 @@ set db [ord::get_db]
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner slow build/flow/eco.spef
-read_spef -corner fast build/flow/eco.spef
+read_spef -corner slow build/flow/clock_slew.spef
+read_spef -corner fast build/flow/clock_slew.spef
 
 proc swap {inst vt reason} {
   set master [[$inst getMaster] getName]
