@@ -61,6 +61,56 @@ proc model_pieces {text} {
   return $pieces
 }
 
+# Even on early loads, a late path takes the slowest of a cell's conditional
+# arcs and the largest of its merged transitions, so a clock-to-output arc
+# as written lies above the early path: at SS, 7.8 ps on ring_out_data[2],
+# whose clock passes the scan clock multiplexer. Each early arc is moved by
+# the difference between the early and the late arrival at its output, for
+# each edge, as this session times the output at the model's input
+# transitions; the load dependence stays that of the written arc.
+proc early_arc {pin related group} {
+  set clock [get_clocks -quiet $related]
+  if {[llength $clock] != 1} {
+    error "the early model's arc to $pin starts at $related, which is no clock"
+  }
+  set shift {}
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      set ends [find_timing_paths -unconstrained -path_delay $side -from $clock -${edge}_to [get_ports $pin] -group_path_count 1]
+      if {[llength $ends] != 1} {
+        error "no $side path from $related to a $edge at $pin"
+      }
+      set arrival($side) [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+    }
+    dict set shift $edge [expr {$arrival(min) - $arrival(max)}]
+    if {[dict get $shift $edge] > 0.0} {
+      error "the early arrival at $pin ($edge) is later than the late one"
+    }
+  }
+  set table {}
+  set moved 0
+  set lines {}
+  foreach line [split $group \n] {
+    regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+    if {$table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+      set delta [dict get $shift [string range $table 5 end]]
+      set values [join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $delta}]}] ,]
+      set line $head$values$tail
+      incr moved
+    } elseif {[string match {*values(*} $line]} {
+      if {$table in {cell_rise cell_fall}} {
+        error "a table of the arc to $pin has values the early model cannot read: $line"
+      }
+    }
+    lappend lines $line
+  }
+  if {$moved != 2} {
+    error "the early arc to $pin has $moved delay tables, not 2"
+  }
+  puts [format "early arc %s from %s moved %.2f ps (rise) and %.2f ps (fall)" $pin $related [dict get $shift rise] [dict get $shift fall]]
+  return [join $lines \n]
+}
+
 # The early session's hold constraints at the inputs would pair the early
 # data path with a capture clock that also has early capacitances, which is
 # optimistic by the clock tree's spread. The late session's hold analysis
@@ -79,6 +129,7 @@ if {$paths eq "early"} {
 
   set lines {}
   set replaced 0
+  set shifted 0
   foreach piece [model_pieces $body] {
     lassign $piece pin related type group
     if {[regexp {^(setup|hold)_} $type]} {
@@ -88,11 +139,17 @@ if {$paths eq "early"} {
       }
       set group [dict get $late_checks $key]
       incr replaced
+    } elseif {$type in {rising_edge falling_edge}} {
+      set group [early_arc $pin $related $group]
+      incr shifted
     }
     lappend lines $group
   }
   if {$replaced != [dict size $late_checks]} {
     error "the early model has $replaced of the late model's [dict size $late_checks] setup and hold groups"
+  }
+  if {$shifted != [llength [all_outputs]]} {
+    error "the early model has $shifted clock-to-output arcs for [llength [all_outputs]] outputs"
   }
   set body [join $lines \n]
 }
@@ -105,6 +162,8 @@ if {$paths eq "early"} {
   puts $file "   the late model $name.lib. Its output arcs, clock tree paths and pin capacitances come"
   puts $file "   from copies of the cell libraries in which every pin capacitance is the lower end of its"
   puts $file "   range, as early analysis takes it. Its setup and hold groups are the late model's."
+  puts $file "   Each clock-to-output delay table is moved by the difference between the early and"
+  puts $file "   the late arrival at the output in that session, since the written arcs are late paths."
 } else {
   puts $file "   This is the late model, for setup and other max analysis. Hold needs the early model"
   puts $file "   ${name}_early.lib beside it, read with -min, because the arcs here are the late paths."
