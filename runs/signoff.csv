@@ -2,16 +2,16 @@ name,figure,value
 pasodoble_feq,bench_contended_latency_cycles,10633
 pasodoble_feq,bench_latency_cycles,3727
 pasodoble_feq,bench_symbol_cycles,3715
-pasodoble_feq,cell_area_um2,10331.2
+pasodoble_feq,cell_area_um2,10331.3
 pasodoble_feq,core_area_um2,55532.3
 pasodoble_feq,die_area_um2,57644.7
 pasodoble_feq,excepted_endpoints,685
 pasodoble_feq,exceptions,18
-pasodoble_feq,hold_slack_ns,0.003298
+pasodoble_feq,hold_slack_ns,0.00276
 pasodoble_feq,max_delays_ns,5.24
 pasodoble_feq,period_ns,1.24
-pasodoble_feq,power_mw,76.0853
+pasodoble_feq,power_mw,76.0846
 pasodoble_feq,setup_slack_ns,0.009954
 pasodoble_feq,synth_cells,76411
 pasodoble_feq,timed_endpoints,28808
-pasodoble_feq,wire_length_um,644014
+pasodoble_feq,wire_length_um,643968
