@@ -9,12 +9,11 @@ the RF-link PHY ``rflink_phy``, which is integrated inside the block and
 delivered with it. The chip sees a rectangle with signal pins on three edges,
 supply pins on M8 and M9 and a PHY keep-out that reaches past the west edge.
 
-Every figure in this manual comes from run r15, ``make gds`` and
-``make signoff`` from a clean build at commit 414c1e9 (*r15: the closing run,
-one clock pin over the slew bound*), unless it names another run. That run
-did not sign the block off: one clock pin inside the block is 1.7 ps over the
-clock slew bound, and the hand-off set below is a pre-release built from
-its database. Figures marked as estimates rest on an abstract view or on the
+Every figure in this manual comes from run r17, ``make signoff`` from a
+clean clone of commit e8ecc98 on the database that run r16 built from an
+empty build (*r16 to r18: the closing runs, SIGNOFF PASS and release 1.0*),
+unless it names another run. That run signed the block off, and the
+hand-off set below was built by it. Figures marked as estimates rest on an abstract view or on the
 typical-only SRAM models.
 
 
@@ -48,7 +47,7 @@ Pins
 Signal pins are on M4 and M6. The table gives the order of the groups along
 each edge. The position of every pin is listed in *Pasodoble-FEQ pins*, which
 ``make pin-table`` generates from the finished database, and whose committed
-copy comes from r15's.
+copy was generated again from r17's database without a change.
 
 =====  =====  ========================================  ====================  =====  ======
 edge   order  pins                                      position (um)         pitch  layer
@@ -133,7 +132,7 @@ The block's figures are estimates, because the power of the SRAMs and the PHY
 is their stated power. The chip's own drop must stay within 4.1 mV on ``VDD``
 and 3.5 mV on ``VSS`` at the M9 pins over the PHY (x 5.36 to 30.56), and
 within 14.6 mV and 14.0 mV at the others. The project's drop check at the
-PHY's pins (``make phy-drop``) read 6.40 mV and 7.00 mV in r11 and in r15.
+PHY's pins (``make phy-drop``) read 6.40 mV and 7.00 mV in r11, r15 and r17.
 
 
 Clocks
@@ -150,7 +149,7 @@ midway between its early and late arrival, from the block's clock pin with
 no source latency. Port registers are the registers that a port reaches, or
 that drive a port, through gates alone. ``make insertion-report`` computes
 them with the extracted parasitics, one corner a session, and the table gives
-its figures for r15. The kit has one set of extraction rules, and the three corners share
+its figures for r17. The kit has one set of extraction rules, and the three corners share
 their parasitics.
 
 ==============  =======================  ======  =========  ============  ============  ============
@@ -162,7 +161,7 @@ clock           registers                count   corner     min (ps)      max (p
 \               ``wt_*``                 134     SS         330.8         352.5         348.1
 \               ``rs_*``                 202     SS         329.1         341.8         333.7
 \               ``eq_*``                 207     SS         327.1         359.3         334.2
-\               all registers            5,619   SS         301.1         377.4         332.9
+\               all registers            5,619   SS         301.1         379.4         332.9
 \               \                        \       TT         225.3         290.5         252.2
 \               \                        \       FF         182.7         242.0         206.7
 ``ring_clk``    ring port registers      61      SS         110.8         114.3         112.9
@@ -193,7 +192,7 @@ register outside, its setup included. Every port has a minimum delay of 0.
 Setup uncertainty is 40 ps, hold uncertainty 10 ps, with 5% OCV on cells and
 wires.
 
-The table gives the budgets and the worst slack of the port paths of r15,
+The table gives the budgets and the worst slack of the port paths of r17,
 from sign-off's timing of the finished database. ``make insertion-report``
 reads the same database, parasitics and constraints and gives the same
 figures. It also gives the hold slack of ``rs_ready`` at SS, which sign-off's
@@ -203,24 +202,24 @@ that pin.
 ========================================  =====  ===========  ===========  ==========  ==========
 ports                                     dir    budget (ps)  setup, SS    hold, SS    hold, FF
 ========================================  =====  ===========  ===========  ==========  ==========
-``wt_data``, ``wt_valid``, ``wt_last``    in     560          +201.0       +57.9       +3.6
-``wt_ready``                              out    560          +453.4       +149.0      +78.7
-``rs_data``, ``rs_valid``, ``rs_last``    out    620          +348.5       +92.5       +46.0
-``rs_ready``                              in     620          +59.1        +89.6       +31.4
-``eq_data``, ``eq_valid``, ``eq_last``    out    500          +485.4       +95.8       +49.7
-``eq_ready``                              in     500          +247.3       +74.6       +20.2
+``wt_data``, ``wt_valid``, ``wt_last``    in     560          +201.5       +58.5       +3.9
+``wt_ready``                              out    560          +452.8       +148.5      +78.5
+``rs_data``, ``rs_valid``, ``rs_last``    out    620          +347.9       +92.0       +45.8
+``rs_ready``                              in     620          +59.7        +90.2       +31.7
+``eq_data``, ``eq_valid``, ``eq_last``    out    500          +484.8       +95.2       +49.4
+``eq_ready``                              in     500          +247.9       +75.2       +20.4
 ``ring_in_data``, ``ring_in_frame``       in     4,000        +5,369.3     +78.7       +30.2
 ``ring_out_data``, ``ring_out_frame``     out    4,000        +5,798.1     +113.8      +52.1
 ========================================  =====  ===========  ===========  ==========  ==========
 
 The tightest setup path is ``rs_ready``, which drives the
 enables of the reference-signal output register directly. The tightest hold
-path is ``wt_data[63]`` into the weight input register, +3.6 ps at FF (r11:
+path is ``wt_data[63]`` into the weight input register, +3.9 ps at FF (r11:
 +16.9 ps). With the minimum budget of 0, a weight bit may change at the pin
 no earlier than the block's mean clock arrival, counting the estimator's own
 clock arrival, clock-to-output and wire. Hold inside a block usually reads 4
 to 6 ps worse in flat timing at the chip level than in the block's own
-timing, so the 3.6 ps do not cover it: the chip should time the weight
+timing, so the 3.9 ps do not cover it: the chip should time the weight
 inputs flat, or give them a few ps of hold on its side, until the block
 regains the margin.
 
@@ -308,7 +307,7 @@ chain    flops  shift   contents
 
 The shift column gives the cycles from a bit at ``scan_in`` to the same bit
 at ``scan_out``, as measured by the scan shift simulation of r11 (in r15
-the chains hold 785 to 786 flops)
+and r17 the chains hold 785 to 786 flops)
 (``make scan-shift``). Chain 0 shifts in one cycle fewer than it has flops
 because of its falling-edge head.
 
@@ -381,10 +380,14 @@ PHY views                the LEF, the Liberty views at SS, TT and FF and the sim
 The chip reads both models of a corner, the late one with ``read_liberty
 -max`` and the early one with ``read_liberty -min``. Timed so in a wrapper
 with the budgets of ``constraints/func.sdc``, every port group's setup and
-hold slack lies within 2.25 ps of flat timing of the final netlist and SPEF
-at SS and FF, except the ring output hold at SS, where the model reads
-5.26 ps more than flat timing (``make timing-model-check``, which fails
-beyond 5 ps, failed there in r15). The models
+hold slack lies within 1.75 ps of flat timing of the final netlist and SPEF
+at SS and within 1.22 ps at FF (``make timing-model-check``, which fails
+beyond 5 ps). The model writer keeps only the late path of each arc, so the
+early model is written on library copies with early pin capacitances, and
+each of its clock-to-output delay tables is then moved by the difference
+between the early and the late arrival at that output (3.73 ps on the ring
+outputs at SS, where the ring clock passes the scan clock multiplexer; the
+ring output hold read 5.26 ps optimistic in r15 without the move). The models
 carry no on-chip variation, because the model writer leaves the derates out,
 and the chip's own derate reaches only their output arcs. Flat timing with
 the block's 5% derates reads the input groups 42 to 59 ps lower at SS and 26
@@ -398,9 +401,9 @@ flat timing, and sign-off judges the flat database, not these views.
 
 ``make signoff`` rebuilds every result from a clean checkout, from synthesis
 to GDS with the ECO stages, and runs the whole sign-off and the project's own
-checks. In r15 the flow took 2 hours 49 minutes to GDS on eight threads on
-a shared host (1 hour 16 minutes in r11), and sign-off 43 minutes with six
-jobs. ``make handoff`` then writes
+checks. In r16 the flow took 1 hour 21 minutes from an empty build to GDS
+on eight threads, and in r17 ``make signoff`` took 38 minutes with six
+sign-off jobs. ``make handoff`` then writes
 the views of that database. ``make pin-table`` regenerates
 *Pasodoble-FEQ pins* in a few seconds, and ``make insertion-report`` took
 206 s for its three corners on two threads for r11's database.
@@ -411,22 +414,18 @@ Open items
 
 These items of the block stay open, and the first two concern the chip:
 
-* Sign-off's DRC ran the deck on 124 of the die's 620 windows. The 102,234
-  markers of 19 rules that stock blocks break too were not judged. The
+* Sign-off's DRC ran the deck on 124 of the die's 620 windows. The 99,731
+  markers of 20 rules that stock blocks break too were not judged. The
   chip's own DRC must cover the whole block.
 * Capture (``scan_mode`` high, ``scan_en`` low) is not a timed mode. Only
   ``func`` and ``shift`` were signed off.
-* One clock pin, ``u_fft.engine_desc[3]``, has 61.70 ps of slew at TT against
-  the 60 ps bound, because the wire from its leaf buffer is 45 um long; a
-  buffer beside it by ECO is the fix, not yet through a run.
-* The timing models read the ring output hold at SS 5.26 ps better than flat
-  timing; the cause is not traced.
-* The weight inputs leave +3.6 ps of hold at FF (above).
+* The weight inputs leave +3.9 ps of hold at FF in ``func`` and +2.8 ps in
+  ``shift`` (above).
 * Sign-off's equivalence of RTL and netlist is not a full proof at one of
   20,834 compare points (``u_wt.set_stream[2]``), which rests on 20,000
   random cycles.
 * The ECO's detailed route can stop with DRT-1231 on a pin of a cell that it
-  did not move. In r15 it stopped once, and the retry in a session of its
+  did not move. In r15 and r16 it stopped once, at the same cell, and the retry in a session of its
   own routed clean; the cause inside the router is not known.
 * Two mutants survive sign-off's draw, a stream-buffer macro enable and a
   clock-gate test enable stuck at 1. Both change only power, and the

@@ -885,6 +885,14 @@ core registers' depth. Clock wires are estimated on M5 while the tree is
 built. The nets between the two stages of every synchronizer take no buffer,
 so that hold repair leaves the stages adjacent.
 
+Clock-pin slew is bounded at the typical corner (60 ps), where the tree
+builder does not judge it. After the ECO on the routed design, a stage of
+its own times every register and macro clock pin at TT on the extracted
+parasitics; a pin over 59 ps gets a buffer of its own, placed beside its
+leaf's driver so that the long wire is driven afresh, and only that buffer
+is legalized and its two nets routed again (``flow/clock_slew.tcl``). The
+flow stops if any clock pin is then over 60 ps.
+
 
 Power
 =====

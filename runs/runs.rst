@@ -198,3 +198,36 @@ decided something is linked from the first column.
      - +3.30
      - 0
      - 0 router markers
+   * - `r16 <r17_closing.rst>`_
+     - 11e8576
+     - GDS from an empty build and whole sign-off (SIGNOFF FAIL: only the clock-slew pending row, now met)
+     - 3
+     - 76,411 synthesized
+     - 29,094 (routed, with macros and taps)
+     - +9.95
+     - 0
+     - +2.76
+     - 0
+     - 0 router markers
+   * - `r17 <r17_closing.rst>`_
+     - e8ecc98
+     - whole sign-off with the record on r16's database (SIGNOFF PASS)
+     - 3
+     - 76,411 synthesized
+     - 29,094 (routed, with macros and taps)
+     - +9.95
+     - 0
+     - +2.76
+     - 0
+     - 0 router markers
+   * - `r18 <r17_closing.rst>`_
+     - 8d979b7
+     - release run on r17's database (SIGNOFF PASS with --release: release 1.0)
+     - 3
+     - 76,411 synthesized
+     - 29,094 (routed, with macros and taps)
+     - +9.95
+     - 0
+     - +2.76
+     - 0
+     - 0 router markers

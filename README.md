@@ -12,81 +12,81 @@ whose LEF, Liberty and simulation model are part of this repository.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the cells of the finished database of run r15 (fill left
+The picture shows the cells of the finished database of run r17 (fill left
 out): the PHY (orange) on the west edge with its keep-out ring, the nine
 stream buffers in a north and a south row, the four FFT banks around the
 butterfly datapath and the two weight banks in the north-east.
 
-## Status: not signed off, release 1.0 not made
+## Status: signed off; release 1.0
 
-Run r15 (`make gds` from an empty build at commit 414c1e9, then
-`make signoff SIGNOFF_FLAGS=--record`; record `runs/r15_closing.rst`) ended
-`SIGNOFF FAIL`: 28 checks passed, the goals check among them, and `clocks`
-failed on one clock pin, `u_fft.engine_desc[3]`, at 61.70 ps of slew at TT
-against 60 ps in both modes. It is listed in `signoff/pending` with its
-cause. Of the 25 project steps after the sign-off run, 23 passed and
-`timing-model-check` failed by 0.26 ps over its 5 ps bound (ring output
-hold at SS). Since a release bar cannot pass with `clocks` failing, the
-release run (`--release`) was not made and the block is not released. The
-hand-off set below was built by r15 from its routed database, the best one,
-and goes out as a pre-release. The last run that ended `SIGNOFF PASS` is r11
-(commit e5ae70a), which predates the fixes of the closure.
+Run r17 (`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
+e8ecc98, on the database that run r16 built with `make gds` from an empty
+build; record `runs/r17_closing.rst`) ended `SIGNOFF PASS`: 29 checks passed,
+the goals check among them, and all 25 project steps after the sign-off run
+passed. Run r18 (`make signoff SIGNOFF_FLAGS=--release` from a clean clone
+of commit 8d979b7, which holds r17's figures) ended `SIGNOFF PASS` with the
+release bars, nothing pending and every figure equal to the record, and all
+25 project steps passed: this is **release 1.0**, at commit 8d979b7. The
+hand-off set below was built from that database; the items that stay open
+are listed under *Closed and open* with their reasons.
 
 ## Targets and results
 
-Every figure comes from run r15 at commit 414c1e9 unless the row names
-another run.
+Every figure comes from run r17 at commit e8ecc98, on the database of r16,
+unless the row names another run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 1.240 ns | +9.95 ps in sign-off (func, SS); worst path the FFT bank loop into `u_cmul_3` | r15, 414c1e9 |
-| hold at SS, TT and FF | no violation | +3.30 ps at FF (shift), +3.6 ps in func, both at `wt_data[63]` | r15, 414c1e9 |
-| throughput | one symbol per 6,720 cycles | 3,715 cycles between symbols | r15, 414c1e9 |
-| latency without contention | at most 3,800 cycles | 3,727 cycles; 10,633 under contention | r15, 414c1e9 |
-| size | about 52,000 cells (estimate) | planned size 76,411 cells, the synthesized count at `STREAMS` = 3 (plan, Sizes and margins; table by unit in `doc/size_by_unit.rst`); measured 76,411 after synthesis, 70,984 in sign-off's count without buffers and ties, 82,849 routed | r15, 414c1e9 (planned size at fd5c7d0) |
-| outline goal | die at most 57,650 um2 | 57,645 um2 (core 298.080 x 186.300 um), goals check passes; 52.39% of the core used | r15, 414c1e9 |
-| PHY | west edge, within 20 um of the middle, 5 um ring | 0.01 um from the middle, 0 cells in the ring, no signal layer open over it | r15, 414c1e9 |
-| PHY interface, setup at SS | inside the limits | `data` +3,807.7 ps, `tag` +3,811.9 ps, `valid` +3,773.4 ps to the capture flops; word FIFO crossing +927.4 ps (`set_max_delay`) | r15, 414c1e9 |
-| PHY interface, hold at SS and FF | no violation | `data` +4,140.4 / +4,224.4 ps, `tag` +4,141.0 / +4,224.7 ps, `valid` +4,177.8 / +4,244.2 ps; the FIFO crossing has no hold relation | r15, 414c1e9 |
-| east pins | neighbours' order, M4 and M6 | 201 pins in order, floorplan check passes | r15, 414c1e9 |
-| signal layers | M1 to M7 | M2 to M7 routed (644,010 um), no router violation, no open | r15, 414c1e9 |
-| clock tree | port registers balanced, slew at most 60 ps | port skew 26.5 ps at SS (at most 62); **slew 61.70 ps at one pin (fails)** | r15, 414c1e9 |
-| SLVT share | at most 25% of cells | 13,960 of 82,849, 16.8% | r15, 414c1e9 |
-| static IR drop | 3% a rail, 1.5% at the PHY's pins | 0.914% (VDD) and 0.999% (VSS), worst at the PHY's pins | r15, 414c1e9 |
-| scan | eight chains, balanced within ten flops | 8 chains of 785 to 786 flops, shift simulation passes, PHY enable low at all 1,720 cycles | r15, 414c1e9 |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | r15, 414c1e9 |
-| timing models | within 5 ps of flat timing | within 2.25 ps at FF; at SS within 1.75 ps except ring output hold, 5.26 ps (fails) | r15, 414c1e9 |
-| power | (no limit) | 76.09 mW at TT on the workload | r15, 414c1e9 |
+| core clock, setup at SS | 1.240 ns | +9.95 ps in sign-off (func, SS); worst path the FFT bank loop into `u_cmul_3` | r17, e8ecc98 |
+| hold at SS, TT and FF | no violation | +2.76 ps at FF (shift), +3.88 ps in func, both at `wt_data[63]` | r17, e8ecc98 |
+| throughput | one symbol per 6,720 cycles | 3,715 cycles between symbols | r17, e8ecc98 |
+| latency without contention | at most 3,800 cycles | 3,727 cycles; 10,633 under contention | r17, e8ecc98 |
+| size | about 52,000 cells (estimate) | planned size 76,411 cells, the synthesized count at `STREAMS` = 3 (plan, Sizes and margins; table by unit in `doc/size_by_unit.rst`); measured 76,411 after synthesis, 70,984 in sign-off's count without buffers and ties, 82,850 routed | r17, e8ecc98 (planned size at fd5c7d0) |
+| outline goal | die at most 57,650 um2 | 57,645 um2 (core 298.080 x 186.300 um), goals check passes; 52.39% of the core used | r17, e8ecc98 |
+| PHY | west edge, within 20 um of the middle, 5 um ring | 0.01 um from the middle, 0 cells in the ring, no signal layer open over it | r17, e8ecc98 |
+| PHY interface, setup at SS | inside the limits | `data` +3,807.7 ps, `tag` +3,811.9 ps, `valid` +3,773.4 ps to the capture flops; word FIFO crossing +927.4 ps (`set_max_delay`) | r17, e8ecc98 |
+| PHY interface, hold at SS and FF | no violation | `data` +4,140.4 / +4,224.4 ps, `tag` +4,141.0 / +4,224.7 ps, `valid` +4,177.8 / +4,244.2 ps; the FIFO crossing has no hold relation | r17, e8ecc98 |
+| east pins | neighbours' order, M4 and M6 | 201 pins in order, floorplan check passes | r17, e8ecc98 |
+| signal layers | M1 to M7 | M2 to M7 routed (643,968 um), no router violation, no open | r17, e8ecc98 |
+| clock tree | port registers balanced, slew at most 60 ps | port skew 26.5 ps at SS (at most 62); slew at most 36.39 ps at TT over 6,312 clock pins | r17, e8ecc98 |
+| SLVT share | at most 25% of cells | 13,961 of 82,850, 16.9% | r17, e8ecc98 |
+| static IR drop | 3% a rail, 1.5% at the PHY's pins | 0.914% (VDD) and 0.999% (VSS), worst at the PHY's pins | r17, e8ecc98 |
+| scan | eight chains, balanced within ten flops | 8 chains of 785 to 786 flops, shift simulation passes, PHY enable low at all 1,720 cycles | r17, e8ecc98 |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | r17, e8ecc98 |
+| timing models | within 5 ps of flat timing | within 1.75 ps at SS and 1.22 ps at FF | r17, e8ecc98 |
+| power | (no limit) | 76.08 mW at TT on the workload | r17, e8ecc98 |
 
 ## Closed and open
 
-Closed in r15: the outline goal (goals check passes); the planned size
-(table by unit, `size_target` no longer pending); the PHY interface figures
-(`make phy-interface`); the equivalence at `u_wt.held_subframe` (all four
-points proved); the power rules that sign-off's two surviving mutants break,
-checked by `make power-rules`; power-on from random starts as a CI test
-(`make random-start`, 1,000 seeds); the worst paths and port margins in the
-record (`make worst-paths`); the ECO's retry after DRT-1231, which ran in
-this run and routed clean; the hand-off views, their checks and the
-integration notes.
+Closed in r17: the clock-pin slew (a stage after the ECO gives a pin over
+59 ps at TT a buffer of its own beside its leaf's driver, which took
+`u_fft.engine_desc[3]` from 61.70 to 25.18 ps); the timing models' ring
+output hold at SS (5.26 ps from flat timing in r15, 1.53 ps now: the early
+model's clock-to-output arcs are moved to the early arrival). Closed in r15
+and repeated in r17: the outline goal; the planned size; the PHY interface
+figures (`make phy-interface`); the equivalence at `u_wt.held_subframe`; the
+power rules that sign-off's two surviving mutants break (`make
+power-rules`); power-on from random starts as a CI test (`make
+random-start`); the worst paths and port margins (`make worst-paths`); the
+hand-off views, their checks and the integration notes.
 
 Open:
 
-- Clock slew at `u_fft.engine_desc[3]` (61.70 ps at TT, bound 60): the wire
-  from its leaf, 45 um, sets it, and no Vt change meets the bound. A buffer
-  beside the register by ECO is the fix; not yet through a run.
-- `timing-model-check` at SS: ring output hold 5.26 ps between the model and
-  flat timing (bound 5 ps); cause not traced.
+- Hold margin at the weight inputs: +3.88 ps at FF in func and +2.76 ps in
+  shift (`wt_data[63]`), below the 4 to 6 ps by which hold inside a block
+  may read worse in flat chip timing. The weight registers are clocked
+  15.2 ps after the mean of all registers at SS (r15's insertion report),
+  on which the budgets count. The integrator should time these inputs flat.
 - Equivalence: one compare point of 20,834, `u_wt.set_stream[2]`, rests on
   20,000 random cycles. The RTL change that removes it moved the placement
   (r14) and was taken back.
-- Hold margin at the weight inputs: +3.6 ps at FF in func, below the 4 to
-  6 ps by which hold inside a block may read worse in flat chip timing.
-- DRT-1231: its cause inside the router is not known; the retry stands in.
+- DRT-1231: the func ECO's first detailed route stops on a pin of a cell it
+  did not move, the same cell in r15 and r16; the retry in a session of its
+  own routes clean. Its cause inside the router is not known.
 - Sign-off's mutants check keeps survivors 24 and 108, which its bench cannot
   see inside the design; `make power-rules` catches both.
-- Sign-off's DRC ran the deck on 124 of the die's 620 windows; 99,732 markers
-  of 20 rules that stock blocks break too are not judged by it.
+- Sign-off's DRC ran the deck on 124 of the die's 620 windows; 99,731
+  markers of 20 rules that stock blocks break too are not judged by it.
 
 ## Hand-off set
 
@@ -112,9 +112,9 @@ the models with flat timing.
 
 ## Project steps
 
-`make signoff` runs after the sign-off run, in r15:
+`make signoff` runs after the sign-off run, in r17:
 
-| step | make targets | result in r15 |
+| step | make targets | result in r17 |
 |---|---|---|
 | reference model self-check, SRAM model | `check-model`, `check-model-fails`, `sram-model` | pass; the broken model fails 2 of 7 |
 | four-state reset simulation | `four-state`, `four-state-fails` | pass; fails on a clock gate without the reset |
@@ -126,7 +126,7 @@ the models with flat timing.
 | drop at the PHY's supply pins | `phy-drop`, `phy-drop-fails` | pass; fails with the pins 15 mV lower |
 | PHY interface timing | `phy-interface`, `phy-interface-fails` | pass; fails with 5 ns less slack |
 | hand-off views and abstract | `handoff`, `abstract-check`, `abstract-check-fails` | pass; the spoiled abstracts fail |
-| timing models against flat timing | `timing-model-check`, `timing-model-check-fails` | **fails** (ring output hold at SS, 5.26 ps); the SS models against FF timing fail as they should |
+| timing models against flat timing | `timing-model-check`, `timing-model-check-fails` | pass, every port group within 1.75 ps at SS and 1.22 ps at FF; the SS models against FF timing fail 14 groups, as they should |
 
 ## Use
 
@@ -136,10 +136,10 @@ and the installed sign-off command `signoff`, which judges the design.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the checks that every landing runs (26 minutes from a clean clone at commit 414c1e9 with `.ci/run`, while a flow run shared the host) |
+| `make ci` | the test command: the checks that every landing runs (9 minutes from a clean clone at commit 8d979b7 with `.ci/run` and an empty HOME, while a sign-off run shared the host) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make detail-place` | the flow from synthesis through detailed placement |
-| `make gds` | the flow on to scan chains, clock trees, routing, the ECO stages in each mode, fill and GDS |
+| `make gds` | the flow on to scan chains, clock trees, routing, the ECO stages in each mode, the clock-slew stage, the Vt swap, fill and GDS |
 | `make signoff` | every result from a clean checkout, the layout picture, the whole sign-off and the own scripts; `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` (in a later run of its own: sign-off refuses both in one) applies the release bars |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | the floorplan and scan targets on the placed database |
@@ -152,8 +152,8 @@ and the installed sign-off command `signoff`, which judges the design.
 | `make pin-table`, `make insertion-report`, `make size-table` | the generated tables of the integration notes and the plan |
 
 `build/` holds every result and is not committed. On eight threads the flow
-took 2 hours 49 minutes to GDS in r15 (synthesis and placement 13 minutes,
-clock trees to global route 19, the detailed route stage 57 with a CI run on
-the same host, the func ECO 50 with one DRT-1231 retry, the shift ECO 22,
-Vt swap, fill and GDS 8), and the whole sign-off run 43 minutes with six
-jobs. r11 reached the GDS in 1 hour 16 minutes on an unshared host.
+took 1 hour 21 minutes from an empty build to GDS in r16 (synthesis and
+placement 6 minutes, clock trees to global route 8, detailed route 23, the
+func ECO 19 with one DRT-1231 retry, the shift ECO 8, the clock-slew stage
+11, Vt swap, fill and GDS 5), and the whole `make signoff` of r17 38
+minutes with six sign-off jobs (25 of them the sign-off run).
