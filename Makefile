@@ -1,8 +1,34 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
-config := signoff/pasodoble_feq.toml
 signoff_cores := 6
 python := /usr/bin/python3
+
+# The release that make signoff, the project's steps and the hand-off work
+# on. 1.0 is the frozen flow's database (make gds); 1.1 is the hold ECO on
+# it (make hold-eco, flow/hold_eco.mk), with its own sign-off configuration
+# and its own folders for what the steps write.
+release ?= 1.0
+ifeq ($(release),1.0)
+config := signoff/pasodoble_feq.toml
+signoff_name := pasodoble_feq
+final_build = $(flow_build)
+final_target := gds doc/layout.png
+own_build := build
+else ifeq ($(release),1.1)
+config := signoff/pasodoble_feq_1_1.toml
+signoff_name := pasodoble_feq-1.1
+final_build = $(eco_build)
+final_target := hold-eco
+own_build := build/release_1.1
+else
+$(error release is 1.0 or 1.1, not $(release))
+endif
+signoff_dir := build/signoff/$(signoff_name)
+# the scripts that read the finished database take its folder from here
+export FINAL_DIR = $(final_build)
+export SIGNOFF_DIR = $(signoff_dir)
+export HANDOFF_DIR = $(handoff_build)
+export INTEGRATION_DIR = $(own_build)/integration
 
 .PHONY: all ci signoff signoff-run final-floorplan-check scan-shift scan-shift-fails phy-drop phy-drop-fails function early \
   check-model check-model-fails sram-model four-state four-state-fails model phy-interface phy-interface-fails worst-paths clean \
@@ -61,6 +87,7 @@ power-rules-fails:
 	sh tests/power_rules/run.sh --bad
 
 -include flow/flow.mk
+-include flow/hold_eco.mk
 -include flow/handoff.mk
 
 # constraints and taps on the placed database
@@ -90,8 +117,11 @@ signoff_steps := signoff-run check-model check-model-fails sram-model four-state
   power-rules power-rules-fails reset-path-proof reset-path-proof-fails \
   final-floorplan-check floorplan-check-fails scan-shift scan-shift-fails phy-drop phy-drop-fails phy-interface phy-interface-fails \
   handoff abstract-check abstract-check-fails timing-model-check timing-model-check-fails
+ifeq ($(release),1.1)
+signoff_steps += hold-eco-check hold-eco-check-fails
+endif
 
-signoff: gds doc/layout.png
+signoff: $(final_target)
 	@passed=0; failed=0; \
 	for step in $(signoff_steps); do \
 	  echo "== $$step"; \
@@ -104,42 +134,48 @@ signoff-run: phy-views
 	signoff run $(config) -j $(signoff_cores) $(SIGNOFF_FLAGS)
 
 final-floorplan-check:
-	FLOORPLAN_CHECK_ODB=$(flow_build)/final.odb $(MAKE) --no-print-directory floorplan-check
+	FLOORPLAN_CHECK_ODB=$(final_build)/final.odb $(MAKE) --no-print-directory floorplan-check
 
 # every chain shifted on the routed netlist with the PHY enable watched, and
 # the same simulation failing on a cut chain and on an ungated enable
 scan-shift:
-	sh tests/scan_shift/run.sh $(flow_build)/final.v
+	sh tests/scan_shift/run.sh $(final_build)/final.v
 
 scan-shift-fails:
-	if sh tests/scan_shift/run.sh --bad $(flow_build)/final.v; then echo "scan shift passed a cut chain"; exit 1; fi
-	if sh tests/scan_shift/run.sh --bad-enable $(flow_build)/final.v; then echo "scan shift passed an ungated PHY enable"; exit 1; fi
+	if sh tests/scan_shift/run.sh --bad $(final_build)/final.v; then echo "scan shift passed a cut chain"; exit 1; fi
+	if sh tests/scan_shift/run.sh --bad-enable $(final_build)/final.v; then echo "scan shift passed an ungated PHY enable"; exit 1; fi
 
 # static drop at the PHY supply pins from the sign-off run's voltage files,
 # and the same check failing with the pins 15 mV lower
 phy-drop:
-	$(python) flow/check_phy_drop.py build/signoff/pasodoble_feq/ir
+	$(python) flow/check_phy_drop.py $(signoff_dir)/ir
 
 phy-drop-fails:
-	if $(python) flow/check_phy_drop.py build/signoff/pasodoble_feq/ir --spoil-mv 15; then echo "the drop check passed 15 mV more"; exit 1; fi
+	if $(python) flow/check_phy_drop.py $(signoff_dir)/ir --spoil-mv 15; then echo "the drop check passed 15 mV more"; exit 1; fi
 
 # the PHY's data, tag and valid paths and the word FIFO crossing, timed a
 # corner a session on sign-off's parasitics, and the same check failing with
 # every slack 5 ns less
 phy-interface:
-	@mkdir -p build/phy_interface
+	@mkdir -p $(own_build)/phy_interface
 	for corner in SS FF; do \
-	  PHY_CORNER=$$corner PHY_SPEF=build/signoff/pasodoble_feq/parasitics/$$corner.spef \
-	    openroad -no_init -exit -threads 4 flow/phy_interface.tcl > build/phy_interface/$$corner.log 2>&1 || exit 1; \
+	  PHY_CORNER=$$corner PHY_SPEF=$(signoff_dir)/parasitics/$$corner.spef \
+	    openroad -no_init -exit -threads 4 flow/phy_interface.tcl > $(own_build)/phy_interface/$$corner.log 2>&1 || exit 1; \
 	done
-	$(python) flow/phy_interface.py build/phy_interface
+	$(python) flow/phy_interface.py $(own_build)/phy_interface
 
 phy-interface-fails:
-	if $(python) flow/phy_interface.py build/phy_interface --spoil-ps 5000; then echo "the PHY interface check passed 5 ns less slack"; exit 1; fi
+	if $(python) flow/phy_interface.py $(own_build)/phy_interface --spoil-ps 5000; then echo "the PHY interface check passed 5 ns less slack"; exit 1; fi
+
+# hold by endpoint group, mode and corner, release 1.0 against release 1.1,
+# from the two sign-off runs' timing facts, for the run record
+.PHONY: hold-table
+hold-table:
+	$(python) flow/hold_by_group.py build/signoff/pasodoble_feq/timing build/signoff/pasodoble_feq-1.1/timing
 
 # the worst paths and port paths of the last sign-off run, for the run record
 worst-paths:
-	$(python) flow/worst_paths.py build/signoff/pasodoble_feq/timing > build/worst_paths.rst
+	$(python) flow/worst_paths.py $(signoff_dir)/timing > $(own_build)/worst_paths.rst
 
 clean:
 	rm -rf build/*
@@ -174,15 +210,15 @@ reset-path-proof-fails:
 
 # pin table of the finished database
 pin-table:
-	@mkdir -p build/integration
-	openroad -no_init -exit -threads 2 -log build/integration/pin_table.log flow/pin_table.tcl
+	@mkdir -p $(own_build)/integration
+	openroad -no_init -exit -threads 2 -log $(own_build)/integration/pin_table.log flow/pin_table.tcl
 
 # clock insertion delay to the port registers and the port paths, one corner
 # a session
 insertion-report:
-	@mkdir -p build/integration
+	@mkdir -p $(own_build)/integration
 	for corner in SS TT FF; do \
-	  INSERTION_CORNER=$$corner openroad -no_init -exit -threads 2 -log build/integration/insertion_$$corner.log flow/insertion_report.tcl || exit 1; \
+	  INSERTION_CORNER=$$corner openroad -no_init -exit -threads 2 -log $(own_build)/integration/insertion_$$corner.log flow/insertion_report.tcl || exit 1; \
 	done
 
 # cells and area by unit from a synthesis that keeps every module, beside a

@@ -1,27 +1,27 @@
-handoff_build := build/handoff
+handoff_build := $(own_build)/handoff
 handoff_threads := 4
 handoff_openroad := openroad -no_init -exit -threads $(handoff_threads)
-handoff_final := $(flow_build)/final.odb
+handoff_final := $(final_build)/final.odb
 handoff_corners := ss tt ff
 
 # Keyed on the content of the inputs, as the flow's stages are. The finished
 # database is read as it stands and is not a prerequisite, so that the
 # hand-off never starts the flow again; make gds builds it.
 define handoff_key
-$(handoff_build)/$(1).key: $(filter-out $(flow_build)/%,$(2)) flow-force
+$(handoff_build)/$(1).key: $(filter-out $(final_build)/%,$(2)) flow-force
 	@mkdir -p $(handoff_build)
 	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.next
 	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
 endef
 
 # routed and filled layout
-$(eval $(call handoff_key,gds,$(flow_build)/final.gds))
+$(eval $(call handoff_key,gds,$(final_build)/final.gds))
 
 $(handoff_build)/pasodoble_feq.gds: $(handoff_build)/gds.key
-	cp $(flow_build)/final.gds $@
+	cp $(final_build)/final.gds $@
 
 # scan netlist and the chains as the tester shifts them
-$(eval $(call handoff_key,chains,$(handoff_final) flow/handoff_chains.tcl))
+$(eval $(call handoff_key,chains,$(handoff_final) flow/handoff_chains.tcl flow/final_paths.tcl))
 
 $(handoff_build)/pasodoble_feq.v $(handoff_build)/pasodoble_feq.chains &: $(handoff_build)/chains.key
 	$(handoff_openroad) -log $(handoff_build)/chains.log flow/handoff_chains.tcl
@@ -29,7 +29,7 @@ $(handoff_build)/pasodoble_feq.v $(handoff_build)/pasodoble_feq.chains &: $(hand
 # abstract with the PHY keep-out, and the part of the keep-out past the die
 handoff_abstract := $(addprefix $(handoff_build)/,pasodoble_feq.lef pasodoble_feq_keepout.txt pasodoble_feq_keepout.tcl)
 
-$(eval $(call handoff_key,abstract,$(handoff_final) flow/handoff_abstract.tcl))
+$(eval $(call handoff_key,abstract,$(handoff_final) flow/handoff_abstract.tcl flow/final_paths.tcl))
 
 $(handoff_abstract) &: $(handoff_build)/abstract.key
 	$(handoff_openroad) -log $(handoff_build)/abstract.log flow/handoff_abstract.tcl
@@ -46,12 +46,12 @@ $(handoff_build)/func_model.sdc: constraints/func.sdc flow/handoff.mk
 	@mkdir -p $(handoff_build)
 	grep -v -e '^set_driving_cell ' -e '^set_load ' -e '^set_timing_derate ' $< > $@
 
-handoff_model_inputs := $(handoff_final) $(flow_build)/final.spef $(handoff_build)/func_model.sdc \
-  flow/handoff_model.tcl flow/handoff_libraries.tcl constraints/func_reset_outputs.sdc
+handoff_model_inputs := $(handoff_final) $(final_build)/final.spef $(handoff_build)/func_model.sdc \
+  flow/handoff_model.tcl flow/handoff_libraries.tcl flow/final_paths.tcl constraints/func_reset_outputs.sdc
 
 define handoff_model
-$(eval $(call handoff_key,transitions_$(1),$(handoff_final) $(flow_build)/final.spef constraints/func.sdc \
-  flow/handoff_transitions.tcl flow/handoff_libraries.tcl views/rflink_phy_$(1).lib))
+$(eval $(call handoff_key,transitions_$(1),$(handoff_final) $(final_build)/final.spef constraints/func.sdc \
+  flow/handoff_transitions.tcl flow/handoff_libraries.tcl flow/final_paths.tcl views/rflink_phy_$(1).lib))
 
 $(handoff_build)/pasodoble_feq_$(1)_transitions.sdc: $(handoff_build)/transitions_$(1).key
 	MODEL_CORNER=$(1) $(handoff_openroad) -log $(handoff_build)/transitions_$(1).log flow/handoff_transitions.tcl
@@ -79,10 +79,10 @@ $(foreach corner,$(handoff_corners),$(eval $(call handoff_model,$(corner))))
 
 # The kit has one set of extraction rules, so the slow and the fast corner
 # share the final extraction.
-$(eval $(call handoff_key,spef,$(flow_build)/final.spef))
+$(eval $(call handoff_key,spef,$(final_build)/final.spef))
 
 $(handoff_build)/pasodoble_feq_slow.spef $(handoff_build)/pasodoble_feq_fast.spef: $(handoff_build)/spef.key
-	cp $(flow_build)/final.spef $@
+	cp $(final_build)/final.spef $@
 
 # constraints by mode, and the PHY's views
 $(handoff_build)/constraints/%.sdc: constraints/%.sdc
@@ -134,8 +134,8 @@ timing_check = CHECK_SIDE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$(timing_check_build)
 timing_check_corners := ss ff
 
 define timing_flat
-$(eval $(call handoff_key,timing_flat_$(1),$(handoff_final) $(flow_build)/final.spef constraints/func.sdc views/rflink_phy_$(1).lib \
-  flow/timing_model_check.tcl flow/handoff_libraries.tcl constraints/func_reset_outputs.sdc))
+$(eval $(call handoff_key,timing_flat_$(1),$(handoff_final) $(final_build)/final.spef constraints/func.sdc views/rflink_phy_$(1).lib \
+  flow/timing_model_check.tcl flow/handoff_libraries.tcl flow/final_paths.tcl constraints/func_reset_outputs.sdc))
 
 $(timing_check_build)/flat_$(1).txt: $(handoff_build)/timing_flat_$(1).key
 	@mkdir -p $(timing_check_build)

@@ -1,5 +1,5 @@
-read_db build/flow/final.odb
-set handoff build/handoff
+source flow/final_paths.tcl
+read_db $final_dir/final.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -54,7 +54,7 @@ if {$at < 0} {
   error "write_abstract_lef wrote no OBS section"
 }
 set lef [open $handoff/pasodoble_feq.lef w]
-puts $lef "# written by flow/handoff_abstract.tcl from build/flow/final.odb"
+puts $lef "# written by flow/handoff_abstract.tcl from $final_dir/final.odb"
 puts -nonewline $lef [join [linsert $lines [expr {$at + 1}] {*}$keepout] \n]
 close $lef
 file delete $handoff/abstract.lef.raw
@@ -75,7 +75,7 @@ foreach bterm [$block getBTerms] {
 
 # coordinates for the chip, in um in the block's own frame
 set text [open $handoff/pasodoble_feq_keepout.txt w]
-puts $text "# written by flow/handoff_abstract.tcl from build/flow/final.odb"
+puts $text "# written by flow/handoff_abstract.tcl from $final_dir/final.odb"
 puts $text "die [join [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {microns $value}]]"
 puts $text "phy [join [lmap value [list [$phy_box xMin] [$phy_box yMin] [$phy_box xMax] [$phy_box yMax]] {microns $value}]]"
 puts $text "ring [join [lmap value [list $ring_x0 $ring_y0 $ring_x1 $ring_y1] {microns $value}]]"
@@ -91,7 +91,7 @@ close $text
 # block's instance. It adds the outside parts as a placement blockage and as
 # obstructions on every signal layer, with the M4 corridor left for the lanes.
 set script [open $handoff/pasodoble_feq_keepout.tcl w]
-puts $script "# written by flow/handoff_abstract.tcl from build/flow/final.odb"
+puts $script "# written by flow/handoff_abstract.tcl from $final_dir/final.odb"
 puts $script "set pasodoble_feq_keepout_parts {[lmap part $outside {lmap value [lrange $part 1 end] {microns $value}}]}"
 puts $script "set pasodoble_feq_keepout_lanes {[microns $lane_y0] [microns $lane_y1]}"
 puts $script "set pasodoble_feq_keepout_layers {$signal_layers}"

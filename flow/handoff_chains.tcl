@@ -1,5 +1,5 @@
-read_db build/flow/final.odb
-set handoff build/handoff
+source flow/final_paths.tcl
+read_db $final_dir/final.odb
 set block [ord::get_db_block]
 
 write_verilog $handoff/pasodoble_feq.v

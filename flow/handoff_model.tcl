@@ -1,5 +1,5 @@
 set corner $::env(MODEL_CORNER)
-set handoff build/handoff
+source flow/final_paths.tcl
 set paths $::env(MODEL_PATHS)
 if {$paths ni {late early}} {
   error "MODEL_PATHS is $paths, not late or early"
@@ -9,10 +9,10 @@ if {$paths eq "early"} {
 } else {
   source flow/handoff_libraries.tcl
 }
-read_db build/flow/final.odb
+read_db $final_dir/final.odb
 
 # the kit has one set of extraction rules, so every corner reads the same SPEF
-read_spef build/flow/final.spef
+read_spef $final_dir/final.spef
 
 # The model is written from func.sdc without its driving cells, loads and
 # derates. A driving cell or a load would be counted into every arc and then

@@ -1,8 +1,8 @@
 set corner $::env(MODEL_CORNER)
-set handoff build/handoff
+source flow/final_paths.tcl
 source flow/handoff_libraries.tcl
-read_db build/flow/final.odb
-read_spef build/flow/final.spef
+read_db $final_dir/final.odb
+read_spef $final_dir/final.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_timing_derate

@@ -2,8 +2,9 @@ if {![info exists ::env(INSERTION_CORNER)] || $::env(INSERTION_CORNER) ni {SS TT
   error "insertion report: set INSERTION_CORNER to SS, TT or FF"
 }
 set corner $::env(INSERTION_CORNER)
-set database build/flow/final.odb
-set spef build/signoff/pasodoble_feq/parasitics/$corner.spef
+source flow/final_paths.tcl
+set database $final_dir/final.odb
+set spef $signoff_dir/parasitics/$corner.spef
 if {[info exists ::env(INSERTION_SPEF)]} {
   set spef $::env(INSERTION_SPEF)
 }

@@ -2,7 +2,8 @@ set corner $::env(PHY_CORNER)
 
 # one corner a session, as sign-off times it
 source flow/handoff_libraries.tcl
-read_db build/flow/final.odb
+source flow/final_paths.tcl
+read_db $final_dir/final.odb
 read_spef $::env(PHY_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

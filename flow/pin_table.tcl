@@ -1,4 +1,5 @@
-set database build/flow/final.odb
+source flow/final_paths.tcl
+set database $final_dir/final.odb
 set output doc/pin_table.rst
 if {[info exists ::env(PIN_TABLE_ODB)]} {
   set database $::env(PIN_TABLE_ODB)

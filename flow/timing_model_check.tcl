@@ -33,8 +33,9 @@ proc worst_slack {direction budgets check} {
 # beside them. The budgets count from a register near the mean clock
 # arrival, whose early and late arrival the model side adds to the budgets.
 if {$side eq "flat"} {
-  read_db build/flow/final.odb
-  read_spef build/flow/final.spef
+  source flow/final_paths.tcl
+  read_db $final_dir/final.odb
+  read_spef $final_dir/final.spef
   set ::clock_tree_built 1
   read_sdc constraints/func.sdc
   source constraints/func_reset_outputs.sdc
