@@ -9,11 +9,14 @@ the RF-link PHY ``rflink_phy``, which is integrated inside the block and
 delivered with it. The chip sees a rectangle with signal pins on three edges,
 supply pins on M8 and M9 and a PHY keep-out that reaches past the west edge.
 
-Every figure in this manual comes from run r17, ``make signoff`` from a
-clean clone of commit e8ecc98 on the database that run r16 built from an
-empty build (*r16 to r18: the closing runs, SIGNOFF PASS and release 1.0*),
-unless it names another run. That run signed the block off, and the
-hand-off set below was built by it. Figures marked as estimates rest on an abstract view or on the
+This manual describes release 1.1: release 1.0's database with a hold ECO
+of 173 delay cells, which changed no port, pin, outline, logic, placement or
+clock tree (*r19 to r23: the weight inputs' hold, the hold ECO and release
+1.1*). Every figure comes from run r22, ``make signoff release=1.1`` from a
+clean clone of commit 8724c40, unless it names another run; figures of r17
+(release 1.0, *r16 to r18: the closing runs, SIGNOFF PASS and release 1.0*)
+are named so where the ECO cannot change them. r22 signed release 1.1 off,
+and the hand-off set below was built by it. Figures marked as estimates rest on an abstract view or on the
 typical-only SRAM models.
 
 
@@ -47,7 +50,8 @@ Pins
 Signal pins are on M4 and M6. The table gives the order of the groups along
 each edge. The position of every pin is listed in *Pasodoble-FEQ pins*, which
 ``make pin-table`` generates from the finished database, and whose committed
-copy was generated again from r17's database without a change.
+copy was generated again from r17's database without a change; the ECO
+changed no pin (sign-off's ``frozen`` check in r22).
 
 =====  =====  ========================================  ====================  =====  ======
 edge   order  pins                                      position (um)         pitch  layer
@@ -132,7 +136,7 @@ The block's figures are estimates, because the power of the SRAMs and the PHY
 is their stated power. The chip's own drop must stay within 4.1 mV on ``VDD``
 and 3.5 mV on ``VSS`` at the M9 pins over the PHY (x 5.36 to 30.56), and
 within 14.6 mV and 14.0 mV at the others. The project's drop check at the
-PHY's pins (``make phy-drop``) read 6.40 mV and 7.00 mV in r11, r15 and r17.
+PHY's pins (``make phy-drop``) read 6.40 mV and 7.00 mV in r11, r15, r17 and r22.
 
 
 Clocks
@@ -149,26 +153,26 @@ midway between its early and late arrival, from the block's clock pin with
 no source latency. Port registers are the registers that a port reaches, or
 that drive a port, through gates alone. ``make insertion-report`` computes
 them with the extracted parasitics, one corner a session, and the table gives
-its figures for r17. The kit has one set of extraction rules, and the three corners share
+its figures for r22. The kit has one set of extraction rules, and the three corners share
 their parasitics.
 
 ==============  =======================  ======  =========  ============  ============  ============
 clock           registers                count   corner     min (ps)      max (ps)      mean (ps)
 ==============  =======================  ======  =========  ============  ============  ============
-``core_clk``    all east port registers  543     SS         327.1         359.3         337.5
-\               \                        \       TT         250.3         277.3         259.0
-\               \                        \       FF         207.0         230.8         214.8
-\               ``wt_*``                 134     SS         330.8         352.5         348.1
+``core_clk``    all east port registers  543     SS         327.1         359.5         337.5
+\               \                        \       TT         250.3         277.5         259.1
+\               \                        \       FF         207.0         230.9         214.9
+\               ``wt_*``                 134     SS         330.8         353.2         348.5
 \               ``rs_*``                 202     SS         329.1         341.8         333.7
-\               ``eq_*``                 207     SS         327.1         359.3         334.2
-\               all registers            5,619   SS         301.1         379.4         332.9
+\               ``eq_*``                 207     SS         327.1         359.5         334.2
+\               all registers            5,619   SS         301.1         379.0         332.9
 \               \                        \       TT         225.3         290.5         252.2
-\               \                        \       FF         182.7         242.0         206.7
+\               \                        \       FF         182.7         242.1         206.7
 ``ring_clk``    ring port registers      61      SS         110.8         114.3         112.9
 \               \                        \       TT         78.5          81.8          80.4
 \               \                        \       FF         60.7          63.9          62.5
 ``phy_clk``     PHY capture registers    69      SS         150.7         156.1         154.2
-\               \                        \       TT         106.7         111.3         109.9
+\               \                        \       TT         106.8         111.3         109.9
 \               \                        \       FF         82.7          86.8          85.7
 ==============  =======================  ======  =========  ============  ============  ============
 
@@ -177,8 +181,9 @@ The port budgets count from the mean arrival over all registers of the clock
 FF, and 112.9, 80.4 and 62.5 ps for ``ring_clk``. The budgets assume that the estimator's and the demapper's registers
 are clocked at that insertion delay behind the block's ``core_clk`` pin. A
 different arrival moves the difference from one side's budget to the
-other's. The weight input registers are clocked 15.2 ps after that mean at SS (in
-r11, 0.5 ps), which takes as much from the weight inputs' hold margin. The ``phy_clk`` figures rest on the PHY's own
+other's. The weight input registers are clocked 15.6 ps after that mean at SS (in
+r11, 0.5 ps; 15.2 in release 1.0), which takes as much from the weight inputs'
+hold margin; release 1.1's delay cells on the weight inputs give it back. The ``phy_clk`` figures rest on the PHY's own
 Liberty view (estimate) and concern the chip only through the PHY.
 
 
@@ -192,7 +197,7 @@ register outside, its setup included. Every port has a minimum delay of 0.
 Setup uncertainty is 40 ps, hold uncertainty 10 ps, with 5% OCV on cells and
 wires.
 
-The table gives the budgets and the worst slack of the port paths of r17,
+The table gives the budgets and the worst slack of the port paths of r22,
 from sign-off's timing of the finished database. ``make insertion-report``
 reads the same database, parasitics and constraints and gives the same
 figures. It also gives the hold slack of ``rs_ready`` at SS, which sign-off's
@@ -202,26 +207,28 @@ that pin.
 ========================================  =====  ===========  ===========  ==========  ==========
 ports                                     dir    budget (ps)  setup, SS    hold, SS    hold, FF
 ========================================  =====  ===========  ===========  ==========  ==========
-``wt_data``, ``wt_valid``, ``wt_last``    in     560          +201.5       +58.5       +3.9
-``wt_ready``                              out    560          +452.8       +148.5      +78.5
-``rs_data``, ``rs_valid``, ``rs_last``    out    620          +347.9       +92.0       +45.8
-``rs_ready``                              in     620          +59.7        +90.2       +31.7
-``eq_data``, ``eq_valid``, ``eq_last``    out    500          +484.8       +95.2       +49.4
-``eq_ready``                              in     500          +247.9       +75.2       +20.4
-``ring_in_data``, ``ring_in_frame``       in     4,000        +5,369.3     +78.7       +30.2
+``wt_data``, ``wt_valid``, ``wt_last``    in     560          +184.6       +61.3       +7.9
+``wt_ready``                              out    560          +452.8       +148.5      +78.7
+``rs_data``, ``rs_valid``, ``rs_last``    out    620          +347.9       +92.0       +46.0
+``rs_ready``                              in     620          +59.8        +90.2       +31.4
+``eq_data``, ``eq_valid``, ``eq_last``    out    500          +484.8       +92.9       +49.2
+``eq_ready``                              in     500          +247.9       +75.2       +20.2
+``ring_in_data``, ``ring_in_frame``       in     4,000        +5,369.3     +73.6       +29.0
 ``ring_out_data``, ``ring_out_frame``     out    4,000        +5,798.1     +113.8      +52.1
 ========================================  =====  ===========  ===========  ==========  ==========
 
 The tightest setup path is ``rs_ready``, which drives the
 enables of the reference-signal output register directly. The tightest hold
-path is ``wt_data[63]`` into the weight input register, +3.9 ps at FF (r11:
-+16.9 ps). With the minimum budget of 0, a weight bit may change at the pin
-no earlier than the block's mean clock arrival, counting the estimator's own
-clock arrival, clock-to-output and wire. Hold inside a block usually reads 4
-to 6 ps worse in flat timing at the chip level than in the block's own
-timing, so the 3.9 ps do not cover it: the chip should time the weight
-inputs flat, or give them a few ps of hold on its side, until the block
-regains the margin.
+path is ``wt_data[43]`` into the weight input register, +7.9 ps at FF in
+``func`` and +7.5 ps in ``shift`` (release 1.0: ``wt_data[63]``, +3.9 and
++2.8 ps; r11: +16.9 ps). With the minimum budget of 0, a weight bit may
+change at the pin no earlier than the block's mean clock arrival, counting
+the estimator's own clock arrival, clock-to-output and wire. Hold inside a
+block usually reads 4 to 6 ps worse in flat timing at the chip level than in
+the block's own timing; the 7.5 ps cover that, and no endpoint of the block
+has less than +7.0 ps at FF, so the chip need not time the weight inputs
+flat or pad them. The ECO's delay cells took 17 ps of the weight inputs'
+setup margin at SS (+201.5 ps in release 1.0).
 
 ``core_rst_n`` and ``ring_rst_n`` have a maximum delay of 4.0 ns from the pin
 to their reset synchronizers and no hold check, and the worst of them used
@@ -347,8 +354,9 @@ in *Pasodoble-FEQ interface*, sections *Register ring* and *Registers*.
 Hand-off views
 ==============
 
-``make handoff`` writes the views from the finished database in
-``build/flow`` into ``build/handoff``:
+``make handoff release=1.1`` writes the views from the finished database in
+``build/hold_eco`` into ``build/release_1.1/handoff`` (``make handoff``
+writes release 1.0's from ``build/flow`` into ``build/handoff``):
 
 =======================  ====================================================================
 view                     contents
@@ -399,11 +407,12 @@ reset-path-proof`` proves it by induction). The SRAM paths rest on the
 typical-only SRAM views, so chip timing with the models is an estimate of
 flat timing, and sign-off judges the flat database, not these views.
 
-``make signoff`` rebuilds every result from a clean checkout, from synthesis
-to GDS with the ECO stages, and runs the whole sign-off and the project's own
-checks. In r16 the flow took 1 hour 21 minutes from an empty build to GDS
-on eight threads, and in r17 ``make signoff`` took 38 minutes with six
-sign-off jobs. ``make handoff`` then writes
+``make signoff release=1.1`` rebuilds every result from a clean checkout,
+from synthesis to GDS with the ECO stages of the frozen flow, then the hold
+ECO, and runs the whole sign-off and the project's own checks. In r16 the
+flow took 1 hour 21 minutes from an empty build to GDS on eight threads, the
+hold ECO 41 minutes in r21, and ``make signoff`` took 38 minutes in r17 and
+47 minutes in r22 with six sign-off jobs. ``make handoff`` then writes
 the views of that database. ``make pin-table`` regenerates
 *Pasodoble-FEQ pins* in a few seconds, and ``make insertion-report`` took
 206 s for its three corners on two threads for r11's database.
@@ -414,19 +423,18 @@ Open items
 
 These items of the block stay open, and the first two concern the chip:
 
-* Sign-off's DRC ran the deck on 124 of the die's 620 windows. The 99,731
+* Sign-off's DRC ran the deck on 124 of the die's 620 windows. The 99,732
   markers of 20 rules that stock blocks break too were not judged. The
   chip's own DRC must cover the whole block.
 * Capture (``scan_mode`` high, ``scan_en`` low) is not a timed mode. Only
   ``func`` and ``shift`` were signed off.
-* The weight inputs leave +3.9 ps of hold at FF in ``func`` and +2.8 ps in
-  ``shift`` (above).
 * Sign-off's equivalence of RTL and netlist is not a full proof at one of
   20,834 compare points (``u_wt.set_stream[2]``), which rests on 20,000
   random cycles.
-* The ECO's detailed route can stop with DRT-1231 on a pin of a cell that it
-  did not move. In r15 and r16 it stopped once, at the same cell, and the retry in a session of its
-  own routed clean; the cause inside the router is not known.
+* The frozen flow's ECO's detailed route can stop with DRT-1231 on a pin of
+  a cell that it did not move. In r15 and r16 it stopped once, at the same
+  cell, and the retry in a session of its own routed clean; the cause inside
+  the router is not known. The hold ECO's three routes needed no retry.
 * Two mutants survive sign-off's draw, a stream-buffer macro enable and a
   clock-gate test enable stuck at 1. Both change only power, and the
   project's ``make power-rules`` catches both.

@@ -231,3 +231,47 @@ decided something is linked from the first column.
      - +2.76
      - 0
      - 0 router markers
+   * - `r19 <r19_release_1_1.rst>`_
+     - e5ae70a (r11's flow inputs), from an empty build
+     - finish (to read r11's clock tree and timing again)
+     - 3
+     - 82,761 placed
+     - 29,070 (routed, with macros and taps)
+     -
+     -
+     - +16.86 (``wt_data``, FF)
+     - 0
+     -
+   * - `r20 <r19_release_1_1.rst>`_
+     - before 8724c40 (one round), on r18's build
+     - hold ECO, one round (seven SRAM inputs fell under 6 ps)
+     - 3
+     - 83,008 routed
+     - 29,094 (routed, with macros and taps)
+     - +9.95
+     - 0
+     - -1.68
+     - 0
+     - 0 router markers
+   * - `r21 <r19_release_1_1.rst>`_
+     - 8724c40, on r18's build
+     - hold ECO, three rounds, 173 delay cells
+     - 3
+     - 83,023 routed
+     - 29,094 (routed, with macros and taps)
+     - +9.95
+     - 0
+     - +7.02
+     - 0
+     - 0 router markers
+   * - `r22 <r19_release_1_1.rst>`_
+     - 8724c40, on r21's build
+     - release 1.1 record run: whole sign-off with the record (SIGNOFF PASS)
+     - 3
+     - 83,023 routed
+     - 29,094 (routed, with macros and taps)
+     - +9.95
+     - 0
+     - +7.02
+     - 0
+     - 0 router markers

@@ -15,3 +15,19 @@ pasodoble_feq,setup_slack_ns,0.009954
 pasodoble_feq,synth_cells,76411
 pasodoble_feq,timed_endpoints,28808
 pasodoble_feq,wire_length_um,643968
+pasodoble_feq-1.1,bench_contended_latency_cycles,10633
+pasodoble_feq-1.1,bench_latency_cycles,3727
+pasodoble_feq-1.1,bench_symbol_cycles,3715
+pasodoble_feq-1.1,cell_area_um2,10344
+pasodoble_feq-1.1,core_area_um2,55532.3
+pasodoble_feq-1.1,die_area_um2,57644.7
+pasodoble_feq-1.1,excepted_endpoints,685
+pasodoble_feq-1.1,exceptions,18
+pasodoble_feq-1.1,hold_slack_ns,0.00702
+pasodoble_feq-1.1,max_delays_ns,5.24
+pasodoble_feq-1.1,period_ns,1.24
+pasodoble_feq-1.1,power_mw,76.0877
+pasodoble_feq-1.1,setup_slack_ns,0.009949
+pasodoble_feq-1.1,synth_cells,76411
+pasodoble_feq-1.1,timed_endpoints,28808
+pasodoble_feq-1.1,wire_length_um,644177
