@@ -16,7 +16,8 @@ clock tree (*r19 to r23: the weight inputs' hold, the hold ECO and release
 clean clone of commit 8724c40, unless it names another run; figures of r17
 (release 1.0, *r16 to r18: the closing runs, SIGNOFF PASS and release 1.0*)
 are named so where the ECO cannot change them. r22 signed release 1.1 off,
-and the hand-off set below was built by it. Figures marked as estimates rest on an abstract view or on the
+and the hand-off set below was built by it; r23 released it (commit
+244188d). Figures marked as estimates rest on an abstract view or on the
 typical-only SRAM models.
 
 

@@ -277,3 +277,24 @@ are ``flow/hold_eco_slack.tcl``, ``flow/hold_eco.tcl``,
 ``flow/hold_eco_check.tcl`` and ``flow/hold_eco_route.tcl``; the route
 script repeats the frozen flow's ``flow/eco_route.tcl`` with the ECO's
 folders, since that script is an input of the frozen flow's stage keys.
+
+5. Release 1.1: r23
+-------------------
+
+r23, ``make gds`` and then ``make signoff release=1.1
+SIGNOFF_FLAGS=--release`` from a clean clone of commit 244188d (r22's
+figures committed) with r22's build copied (00:41 to 01:15): every 1.0
+stage key and every ECO key matched, so no stage ran again; the two GDS were
+streamed again from the same DEFs. ``SIGNOFF PASS pasodoble_feq-1.1: 31
+passed; not applicable: antenna, levels, faults`` with the release bars, the
+``record`` check among them (18 of 18 figures equal to r22's), nothing
+pending; all 27 steps passed. This is release 1.1 of the block, at commit
+244188d. Release 1.0 stays at 8d979b7: ``make gds`` rebuilds its database
+(every key matched in r22 and r23) and ``make signoff`` signs it off.
+
+Open at release 1.1, each listed in the README with its reason: the one
+compare point on random cycles (``u_wt.set_stream[2]``), the DRT-1231 retry
+of the frozen flow's func ECO, the two mutants that sign-off's bench cannot
+see, and the DRC windows that sign-off samples. The weight registers'
+late clock stays (the tree is frozen), and the margin rests on the delay
+cells.

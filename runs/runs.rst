@@ -275,3 +275,14 @@ decided something is linked from the first column.
      - +7.02
      - 0
      - 0 router markers
+   * - `r23 <r19_release_1_1.rst>`_
+     - 244188d, on r22's build
+     - release run of r22's database (SIGNOFF PASS with --release: release 1.1)
+     - 3
+     - 83,023 routed
+     - 29,094 (routed, with macros and taps)
+     - +9.95
+     - 0
+     - +7.02
+     - 0
+     - 0 router markers

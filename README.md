@@ -36,9 +36,13 @@ SIGNOFF_FLAGS=--record`, from a clean clone of commit 8724c40 on the build of
 r21) ended `SIGNOFF PASS` with the configuration `signoff/pasodoble_feq_1_1.toml`:
 30 checks passed, the goals (hold at least +6 ps, setup at least +9 ps, the
 outline) and `frozen` among them, and all 27 steps of `make signoff` passed
-(the sign-off run and 26 project steps). The release run with
-`SIGNOFF_FLAGS=--release` follows in a run of its own, since sign-off
-refuses `--record` and `--release` in one.
+(the sign-off run and 26 project steps). Run r23 (`make gds`, then `make
+signoff release=1.1 SIGNOFF_FLAGS=--release`, from a clean clone of commit
+244188d, which holds r22's figures, on r22's build; a run of its own, since
+sign-off refuses `--record` and `--release` in one) ended `SIGNOFF PASS` with
+the release bars: 31 checks passed, the record among them (18 of 18 figures
+equal to r22's), nothing pending, and all 27 steps passed: this is
+**release 1.1**, at commit 244188d.
 
 **Release 1.0** (commit 8d979b7) stays buildable and listed: `make gds`
 rebuilds its database with every stage key of the frozen flow matching, and
@@ -171,7 +175,7 @@ and the installed sign-off command `signoff`, which judges the design.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the checks that every landing runs (9 minutes from a clean clone at commit 8d979b7 with `.ci/run` and an empty HOME, while a sign-off run shared the host) |
+| `make ci` | the test command: the checks that every landing runs (16 steps, 9 minutes from a clean clone at commit 244188d with `.ci/run` and an empty HOME, while a sign-off run shared the host) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make detail-place` | the flow from synthesis through detailed placement |
 | `make gds` | the flow on to scan chains, clock trees, routing, the ECO stages in each mode, the clock-slew stage, the Vt swap, fill and GDS: release 1.0's database |
