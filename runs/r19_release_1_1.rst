@@ -29,14 +29,16 @@ with its own sign-off. Five runs:
 ------------
 
 **Size.** From sign-off's timing facts of r17 (``make hold-table``, table in
-section 4): no hold endpoint under +6 ps at SS in either mode. At FF, in
+section 3): no hold endpoint under +6 ps at SS in either mode. At FF, in
 func: 8 input ports (the weight data), 1 internal data endpoint, 40 scan
 inputs and 12 SRAM write inputs; in shift: 11 input ports, 1, 40 and 12.
 Together 64 endpoints under +6 ps, and 158 under +7 ps.
 
-**What moved.** ``make insertion-report`` on both final databases, each with
-its own extracted parasitics (the lines of r19 and of r16, whose tree is
-r15's: no flow input up to the tree changed between r15 and r16):
+**What moved.** ``flow/insertion_report.tcl`` (``make insertion-report``) on
+both final databases, each with the flow's own extraction (``FINAL_DIR`` and
+``INSERTION_SPEF`` set to the run's ``build/flow``), the lines of r19 and of
+r16, whose tree is r15's (no flow input up to the tree changed between r15
+and r16):
 
 .. code-block:: text
 
