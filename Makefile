@@ -6,7 +6,9 @@ python := /usr/bin/python3
 # The release that make signoff, the project's steps and the hand-off work
 # on. 1.0 is the frozen flow's database (make gds); 1.1 is the hold ECO on
 # it (make hold-eco, flow/hold_eco.mk), with its own sign-off configuration
-# and its own folders for what the steps write.
+# and its own folders for what the steps write. 2.0 is the four-stream
+# derivative pasodoble_feq4: the same RTL and scripts at STREAMS = 4, built
+# in build/feq4 with its own floorplan settings and configuration.
 release ?= 1.0
 ifeq ($(release),1.0)
 config := signoff/pasodoble_feq.toml
@@ -20,8 +22,21 @@ signoff_name := pasodoble_feq-1.1
 final_build = $(eco_build)
 final_target := hold-eco
 own_build := build/release_1.1
+else ifeq ($(release),2.0)
+config := signoff/pasodoble_feq4.toml
+signoff_name := pasodoble_feq4
+STREAMS := 4
+flow_build := build/feq4/flow
+final_build = $(flow_build)
+final_target := gds
+own_build := build/feq4
+# trial outline of the first full pass: the cell area of release 1.x after
+# scan, trees and repair (10,140 um2), scaled by the synthesized cell count
+export FLOORPLAN_CELL_AREA := 10700
+export FLOORPLAN_ENGINE_GAP := 6.6
+flow_threads := 6
 else
-$(error release is 1.0 or 1.1, not $(release))
+$(error release is 1.0, 1.1 or 2.0, not $(release))
 endif
 signoff_dir := build/signoff/$(signoff_name)
 # the scripts that read the finished database take its folder from here
@@ -54,6 +69,11 @@ sram-model:
 # lock, design, bench, coverage and mutants on the RTL
 function:
 	signoff run $(config) --only lock,design,bench,coverage,mutants -j $(signoff_cores) --out build/signoff/function
+
+# the bench at four streams, on the derivative's design description
+.PHONY: function-feq4
+function-feq4:
+	signoff run signoff/pasodoble_feq4.toml --only lock,design,bench -j $(signoff_cores) --out build/signoff/function_feq4
 
 # no control output or gated control bit unknown after reset, and the same
 # check failing on a clock gate without the reset in its enable
@@ -96,7 +116,7 @@ early: $(flow_build)/detail_place.odb
 
 # the checks that every landing runs; the flow runs beside the function checks
 # and stops after placement, where the floorplan check and the early run read it
-ci_steps := function check-model check-model-fails sram-model four-state four-state-fails random-start random-start-fails power-rules power-rules-fails reset-path-proof reset-path-proof-fails detail-place early floorplan-check floorplan-check-fails
+ci_steps := function function-feq4 check-model check-model-fails sram-model four-state four-state-fails random-start random-start-fails power-rules power-rules-fails reset-path-proof reset-path-proof-fails detail-place early floorplan-check floorplan-check-fails
 
 ci:
 	@mkdir -p build; passed=0; failed=0; \
@@ -119,6 +139,12 @@ signoff_steps := signoff-run check-model check-model-fails sram-model four-state
   handoff abstract-check abstract-check-fails timing-model-check timing-model-check-fails
 ifeq ($(release),1.1)
 signoff_steps += hold-eco-check hold-eco-check-fails
+endif
+# The derivative's first full pass runs the steps that read its layout and
+# its sign-off run; its hand-off and timing models are not built yet.
+ifeq ($(release),2.0)
+signoff_steps := signoff-run final-floorplan-check floorplan-check-fails scan-shift scan-shift-fails \
+  phy-drop phy-drop-fails phy-interface phy-interface-fails worst-paths hold-table
 endif
 
 signoff: $(final_target)
@@ -167,11 +193,16 @@ phy-interface:
 phy-interface-fails:
 	if $(python) flow/phy_interface.py $(own_build)/phy_interface --spoil-ps 5000; then echo "the PHY interface check passed 5 ns less slack"; exit 1; fi
 
-# hold by endpoint group, mode and corner, release 1.0 against release 1.1,
-# from the two sign-off runs' timing facts, for the run record
+# hold by endpoint group, mode and corner, release 1.0 against release 1.1
+# (with release=2.0, release 1.1 against the derivative), from the two
+# sign-off runs' timing facts, for the run record
+hold_table_runs := $(if $(filter 2.0,$(release)),pasodoble_feq-1.1 pasodoble_feq4,pasodoble_feq pasodoble_feq-1.1)
+
 .PHONY: hold-table
 hold-table:
-	$(python) flow/hold_by_group.py build/signoff/pasodoble_feq/timing build/signoff/pasodoble_feq-1.1/timing
+	@mkdir -p $(own_build)
+	$(python) flow/hold_by_group.py $(foreach run,$(hold_table_runs),build/signoff/$(run)/timing) > $(own_build)/hold_table.rst
+	cat $(own_build)/hold_table.rst
 
 # the worst paths and port paths of the last sign-off run, for the run record
 worst-paths:
@@ -222,11 +253,14 @@ insertion-report:
 	done
 
 # cells and area by unit from a synthesis that keeps every module, beside a
-# flat one of the same sources, both with the flow's settings at three streams
-size_build := build/size_by_unit
+# flat one of the same sources, both with the flow's settings, at three
+# streams or with release=2.0 at four
+size_streams := $(if $(filter 2.0,$(release)),4,3)
+size_build := build/size_by_unit$(if $(filter 4,$(size_streams)),_feq4)
+size_table := doc/size_by_unit$(if $(filter 4,$(size_streams)),_feq4).rst
 size_report = $(size_build)/$(1)/reports/$(flow_orfs_out)/synth_stat.txt
 size_synth = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(size_build)/$(1) \
-  STREAMS=3 DONT_USE_CELLS='$(flow_dont_use)' NUM_CORES=1 $(2) \
+  STREAMS=$(size_streams) DONT_USE_CELLS='$(flow_dont_use)' NUM_CORES=1 $(2) \
   $(CURDIR)/$(size_build)/$(1)/results/$(flow_orfs_out)/1_2_yosys.v > $(size_build)/$(1).log 2>&1
 
 .PHONY: size-table
@@ -238,4 +272,4 @@ size-table:
 	wait $$hierarchical; hierarchical_status=$$?; wait $$flat; flat_status=$$?; \
 	if [ $$hierarchical_status -ne 0 ]; then echo "hierarchical synthesis failed, see $(size_build)/hierarchical.log"; exit 1; fi; \
 	if [ $$flat_status -ne 0 ]; then echo "flat synthesis failed, see $(size_build)/flat.log"; exit 1; fi
-	$(python) flow/size_by_unit.py --streams 3 $(call size_report,hierarchical) $(call size_report,flat) doc/size_by_unit.rst
+	$(python) flow/size_by_unit.py --streams $(size_streams) $(call size_report,hierarchical) $(call size_report,flat) $(size_table)

@@ -20,12 +20,13 @@ set input [dict get [list edit eco check $stage] $step]
 
 set corner tt
 source flow/handoff_libraries.tcl
-read_db build/flow/$input.odb
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+read_db $flow_dir/$input.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef build/flow/$input.spef
+read_spef $flow_dir/$input.spef
 
 # every register's and macro's clock pin, the pins that sign-off bounds;
 # all_registers holds the macros too
@@ -76,7 +77,7 @@ if {$step eq "check"} {
 }
 
 if {[llength $over] == 0} {
-  write_db build/flow/$stage.odb
+  write_db $flow_dir/$stage.odb
   exit 0
 }
 
@@ -137,12 +138,12 @@ foreach net [lsort -unique $changed] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file build/flow/${stage}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/${stage}_congestion.rpt
 global_connect
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set mode $::env(ECO_MODE)
 set output $stage
-write_db build/flow/${output}_placed.odb
-file delete build/flow/${output}_cleared.txt
+write_db $flow_dir/${output}_placed.odb
+file delete $flow_dir/${output}_cleared.txt
 source flow/eco_route.tcl

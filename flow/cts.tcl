@@ -1,4 +1,5 @@
-read_db build/flow/stitch.odb
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+read_db $flow_dir/stitch.odb
 source flow/timing.tcl
 
 set block [ord::get_db_block]
@@ -215,4 +216,4 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
-write_db build/flow/cts.odb
+write_db $flow_dir/cts.odb

@@ -1,4 +1,5 @@
-read_db build/flow/cts.odb
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+read_db $flow_dir/cts.odb
 source flow/timing.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -25,7 +26,7 @@ repair_timing -hold -hold_margin 5
 global_connect
 detailed_placement
 check_placement -verbose
-write_db build/flow/cts_repair.odb
+write_db $flow_dir/cts_repair.odb
 
 # repaired timing
 estimate_parasitics -placement

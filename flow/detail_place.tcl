@@ -1,4 +1,5 @@
-read_db build/flow/repair.odb
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+read_db $flow_dir/repair.odb
 source flow/timing.tcl
 
 detailed_placement
@@ -12,5 +13,5 @@ report_worst_slack -max
 report_tns -max
 report_design_area
 
-write_db build/flow/detail_place.odb
-write_def build/flow/detail_place.def
+write_db $flow_dir/detail_place.odb
+write_def $flow_dir/detail_place.def

@@ -1,7 +1,8 @@
 set mode $::env(ECO_MODE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 lassign [dict get {func {detail_route eco_func} shift {eco_func eco}} $mode] input output
-read_db build/flow/$input.odb
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+read_db $flow_dir/$input.odb
 source flow/libraries.tcl
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
@@ -14,8 +15,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner slow build/flow/$input.spef
-read_spef -corner fast build/flow/$input.spef
+read_spef -corner slow $flow_dir/$input.spef
+read_spef -corner fast $flow_dir/$input.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
@@ -100,11 +101,11 @@ foreach net [$block getNets] {
   }
 }
 puts "eco $mode: $changed nets changed"
-global_route -end_incremental -allow_congestion -congestion_report_file build/flow/${output}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/${output}_congestion.rpt
 global_connect
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-write_db build/flow/${output}_placed.odb
+write_db $flow_dir/${output}_placed.odb
 
-file delete build/flow/${output}_cleared.txt
+file delete $flow_dir/${output}_cleared.txt
 source flow/eco_route.tcl

@@ -8,12 +8,13 @@
 # read again, the nets of every listed cell lose their wires, and the route
 # starts afresh. flow/clock_slew.tcl routes its buffers the same way
 # (ECO_MODE slew).
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 if {[info exists ::env(ECO_RETRY)]} {
   set mode $::env(ECO_MODE)
   set output [dict get {func eco_func shift eco slew clock_slew} $mode]
-  read_db build/flow/${output}_placed.odb
+  read_db $flow_dir/${output}_placed.odb
   set block [ord::get_db_block]
-  set file [open build/flow/${output}_cleared.txt]
+  set file [open $flow_dir/${output}_cleared.txt]
   set cells [split [string trim [read $file]] \n]
   close $file
   foreach name $cells {
@@ -37,14 +38,14 @@ if {[info exists ::env(ECO_RETRY)]} {
 }
 
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc build/flow/${output}_drc.rpt -verbose 1} message]
+set failed [catch {detailed_route -output_drc $flow_dir/${output}_drc.rpt -verbose 1} message]
 set text [utl::teeStringEnd]
 if {$failed} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
   if {[llength $pins] == 0} {
     error "eco $mode: detailed route stopped: $message"
   }
-  set file [open build/flow/${output}_cleared.txt a]
+  set file [open $flow_dir/${output}_cleared.txt a]
   foreach {line pin} $pins {
     puts $file [file dirname $pin]
     puts "eco $mode: detailed route stopped at $pin"
@@ -52,5 +53,5 @@ if {$failed} {
   close $file
   exit 3
 }
-check_antennas -report_file build/flow/${output}_antennas.rpt
-write_db build/flow/$output.odb
+check_antennas -report_file $flow_dir/${output}_antennas.rpt
+write_db $flow_dir/$output.odb

@@ -1,4 +1,5 @@
-read_db build/flow/vt_swap.odb
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+read_db $flow_dir/vt_swap.odb
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # fill every row
@@ -8,9 +9,9 @@ check_placement -verbose
 
 # the database and DEF are written before extraction, which drops the
 # router's patches.
-write_db build/flow/final.odb
-write_def build/flow/final.def
-write_verilog build/flow/final.v
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog $flow_dir/final.v
 
 # extracted timing
 source flow/timing.tcl
@@ -19,10 +20,10 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/flow/final.spef
+write_spef $flow_dir/final.spef
 
 # extraction annotates neither corner of a session with two, so the
 # parasitics are read back for each
-read_spef -corner slow build/flow/final.spef
-read_spef -corner fast build/flow/final.spef
+read_spef -corner slow $flow_dir/final.spef
+read_spef -corner fast $flow_dir/final.spef
 source flow/timing_report.tcl

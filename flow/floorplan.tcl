@@ -8,7 +8,8 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef views/rflink_phy.lef
-read_verilog build/flow/synth.v
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+read_verilog $flow_dir/synth.v
 link_design pasodoble_feq
 
 set block [ord::get_db_block]
@@ -25,8 +26,9 @@ proc area_of {master} {
 # The outline is fixed at RTL freeze from the standard-cell area of the
 # first full pass after its clock trees and their repair (run r04), with scan
 # flops, clock and repair buffers, taps aside. Macros are counted from the
-# netlist.
-set cell_area 10140.1
+# netlist. The four-stream derivative gives its own area in
+# FLOORPLAN_CELL_AREA.
+set cell_area [expr {[info exists ::env(FLOORPLAN_CELL_AREA)] ? $::env(FLOORPLAN_CELL_AREA) : 10140.1}]
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -220,6 +222,13 @@ foreach pass {first second} {
   set datapath_width 34.0
   set fft_width [expr {2 * $sram_width + $datapath_width}]
   set fft_x [expr {max($core_width - $east_margin - $sram_width - $fft_width, $buffer_end)}]
+  # The derivative's core is wider than the buffer rows and the engine need.
+  # The engine then keeps its distance from the rows (FLOORPLAN_ENGINE_GAP),
+  # because the buffer read and the stream select cross that gap in one
+  # cycle, and the added width goes to the east region.
+  if {[info exists ::env(FLOORPLAN_ENGINE_GAP)]} {
+    set fft_x [expr {$buffer_end + $::env(FLOORPLAN_ENGINE_GAP)}]
+  }
   set weight_x [expr {$fft_x + $fft_width}]
   if {$weight_x + $sram_width > $core_width} {
     error "the east region does not fit: weight banks end at [expr {$weight_x + $sram_width}] of $core_width um"
@@ -344,4 +353,4 @@ foreach name {rf_rx_p[1] rf_rx_n[1] rf_rx_p[0] rf_rx_n[0]} {
 
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f %%" \
   $die_width $die_height $core_width $core_height [expr {100 * $utilization}]]
-write_db build/flow/floorplan.odb
+write_db $flow_dir/floorplan.odb

@@ -1,7 +1,11 @@
 STREAMS ?= 3
 
-flow_build := build/flow
-flow_threads := 8
+# release 1.x builds in build/flow; the four-stream derivative sets its own
+# folder and floorplan settings (Makefile, release 2.0)
+flow_build ?= build/flow
+flow_threads ?= 8
+export FLOW_DIR = $(flow_build)
+flow_floorplan_settings := $(strip $(FLOORPLAN_CELL_AREA) $(FLOORPLAN_ENGINE_GAP))
 flow_openroad := openroad -no_init -exit -threads $(flow_threads)
 
 flow_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -40,7 +44,7 @@ $(flow_build)/synth.v: $(flow_build)/synth.key
 synth: $(flow_build)/synth.v
 
 # floorplan, grid and scan flops
-$(eval $(call flow_key,floorplan,$(flow_build)/synth.v flow/floorplan.tcl views/rflink_phy.lef))
+$(eval $(call flow_key,floorplan,$(flow_build)/synth.v flow/floorplan.tcl views/rflink_phy.lef,$(flow_floorplan_settings)))
 $(eval $(call flow_key,grid,$(flow_build)/floorplan.odb flow/grid.tcl))
 $(eval $(call flow_key,scan,$(flow_build)/grid.odb flow/scan.tcl))
 

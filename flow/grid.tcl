@@ -1,4 +1,5 @@
-read_db build/flow/floorplan.odb
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+read_db $flow_dir/floorplan.odb
 
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -49,4 +50,4 @@ foreach layer {M6 M7} {
   $blockage setExceptPGNetsObstruction
 }
 
-write_db build/flow/grid.odb
+write_db $flow_dir/grid.odb

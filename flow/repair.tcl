@@ -1,4 +1,5 @@
-read_db build/flow/place.odb
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+read_db $flow_dir/place.odb
 source flow/timing.tcl
 source flow/synchronizers.tcl
 estimate_parasitics -placement
@@ -15,4 +16,4 @@ report_tns -max
 
 # new buffers join the supply nets
 global_connect
-write_db build/flow/repair.odb
+write_db $flow_dir/repair.odb

@@ -1,4 +1,5 @@
-read_db build/flow/grid.odb
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+read_db $flow_dir/grid.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -73,4 +74,4 @@ puts "scan: $swapped flops replaced, [llength $plain_names] synchronizer stages 
 # the new flops join the supply nets
 global_connect
 
-write_db build/flow/scan.odb
+write_db $flow_dir/scan.odb

@@ -1,4 +1,5 @@
-read_db build/flow/cts_repair.odb
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+read_db $flow_dir/cts_repair.odb
 source flow/libraries.tcl
 read_sdc constraints/shift.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -23,7 +24,7 @@ repair_timing -hold -hold_margin 5
 global_connect
 detailed_placement
 check_placement -verbose
-write_db build/flow/shift_repair.odb
+write_db $flow_dir/shift_repair.odb
 
 # repaired shift timing
 estimate_parasitics -placement

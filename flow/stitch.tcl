@@ -1,4 +1,5 @@
-read_db build/flow/detail_place.odb
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+read_db $flow_dir/detail_place.odb
 source flow/timing.tcl
 
 set block [ord::get_db_block]
@@ -167,4 +168,4 @@ report_worst_slack -max
 report_tns -max
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db build/flow/stitch.odb
+write_db $flow_dir/stitch.odb

@@ -1,6 +1,7 @@
 set mode $::env(SWAP_MODE)
 lassign [dict get {func {clock_slew vt_swap_func} shift {vt_swap_func vt_swap}} $mode] input output
-read_db build/flow/$input.odb
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+read_db $flow_dir/$input.odb
 source flow/libraries.tcl
 set db [ord::get_db]
 
@@ -10,8 +11,8 @@ set db [ord::get_db]
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner slow build/flow/clock_slew.spef
-read_spef -corner fast build/flow/clock_slew.spef
+read_spef -corner slow $flow_dir/clock_slew.spef
+read_spef -corner fast $flow_dir/clock_slew.spef
 
 proc swap {inst vt reason} {
   set master [[$inst getMaster] getName]
@@ -87,4 +88,4 @@ report_worst_slack -max
 foreach pin $checked {
   puts [format "vt_swap $mode: %s hold %.2f ps setup %.2f ps" [get_full_name $pin] [get_property $pin slack_min] [get_property $pin slack_max]]
 }
-write_db build/flow/$output.odb
+write_db $flow_dir/$output.odb

@@ -1,7 +1,11 @@
+`ifndef FEQ_STREAMS
+`define FEQ_STREAMS 3
+`endif
+
 module pasodoble_feq
   import feq_pkg::*;
 #(
-  parameter int STREAMS = 3
+  parameter int STREAMS = `FEQ_STREAMS
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
