@@ -34,6 +34,7 @@ own_build := build/feq4
 # scan, trees and repair (10,140 um2), scaled by the synthesized cell count
 export FLOORPLAN_CELL_AREA := 10700
 export FLOORPLAN_ENGINE_GAP := 6.6
+export FLOORPLAN_BUFFER_ORDER := stream
 flow_threads := 6
 else
 $(error release is 1.0, 1.1 or 2.0, not $(release))

@@ -140,6 +140,31 @@ while {[llength $remaining] > 0} {
 }
 set buffers $ordered
 
+# With FLOORPLAN_BUFFER_ORDER set to stream, unit k holds macro k of every
+# stream instead, even streams in the north row and odd ones in the south,
+# so that each stream's three macros stand in one row. The derivative uses
+# it, since at four streams the read multiplexer meets across streams and
+# macros alike and the netlist groups mix the rows.
+if {[info exists ::env(FLOORPLAN_BUFFER_ORDER)] && $::env(FLOORPLAN_BUFFER_ORDER) eq "stream"} {
+  set slot_streams {}
+  foreach parity {0 1} {
+    for {set stream $parity} {$stream < $streams} {incr stream 2} {
+      lappend slot_streams $stream
+    }
+  }
+  set keyed {}
+  foreach name $buffers {
+    if {![regexp {g_stream\\?\[(\d+)\\?\]\.u_buf\.g_macro\\?\[(\d+)\\?\]} $name -> stream macro]} {
+      error "stream buffer $name has no stream and macro index"
+    }
+    lappend keyed [list $macro [lsearch -exact $slot_streams $stream] $name]
+  }
+  set buffers {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend buffers [lindex $entry 2]
+  }
+}
+
 set core_margin 2.16
 
 # place_macro moves each SRAM onto the M4 track grid, mirrored ones too. macros

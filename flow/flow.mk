@@ -5,7 +5,7 @@ STREAMS ?= 3
 flow_build ?= build/flow
 flow_threads ?= 8
 export FLOW_DIR = $(flow_build)
-flow_floorplan_settings := $(strip $(FLOORPLAN_CELL_AREA) $(FLOORPLAN_ENGINE_GAP))
+flow_floorplan_settings := $(strip $(FLOORPLAN_CELL_AREA) $(FLOORPLAN_ENGINE_GAP) $(FLOORPLAN_BUFFER_ORDER))
 flow_openroad := openroad -no_init -exit -threads $(flow_threads)
 
 flow_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
