@@ -1461,6 +1461,8 @@ module feq_tb;
 
   task automatic test_workload();
     int carrier_mask;
+    int advance;
+    int unsigned idle_before;
     carrier_mask = 0;
     feed_pattern.delete();
     for (int s = 0; s < streams; s++) begin
@@ -1468,13 +1470,26 @@ module feq_tb;
       if (s == 2 || s == 3)
         carrier_mask |= 1 << s;
     end
+
+    // at four streams both carriers share one advance, so every window ends on all
+    // streams together and the last of them waits three engine times. three streams
+    // keep advance 20 on carrier 1, the stimulus of the figures recorded for release 1.x.
+    advance = (streams > 3) ? 72 : 20;
     set_carrier(0, 0, 1'b0, 72, 4);
-    set_carrier(1, 0, 1'b0, 20, 1);
+    set_carrier(1, 0, 1'b0, advance, 1);
     set_streams((1 << streams) - 1, carrier_mask);
     preload_weights((1 << streams) - 1);
     link_up(16'h0f0f);
     for (int s = 0; s < streams; s++)
       feed(s, symbol_limit(s, 0, 3));
+
+    // full word rate while every stream is fed
+    wait_position(0, 256);
+    idle_before = rflink_phy_pkg::idle_clocks;
+    wait_position(0, window_start(0, 0, 3) + FFT_SIZE);
+    if (rflink_phy_pkg::idle_clocks != idle_before)
+      check_fail($sformatf("the phy had no word at %0d word clocks while every stream was fed",
+                           rflink_phy_pkg::idle_clocks - idle_before));
     drain();
     spacing_figure();
     latency_figure("contended_latency_cycles", 1'b0);

@@ -52,6 +52,7 @@ module rflink_phy (
         words_sent++;
       end else begin
         word_valid = 1'b0;
+        idle_clocks++;
       end
     end
   end

@@ -17,6 +17,7 @@ package rflink_phy_pkg;
 
   // observed by the testbench
   int unsigned words_sent;
+  int unsigned idle_clocks;
   logic [15:0] last_cfg;
   int unsigned enable_rises;
 
