@@ -1118,9 +1118,10 @@ module feq_tb;
     reg_write(c ? REG_C1_TIMING : REG_C0_TIMING, advance | (vshift << 8));
   endtask
 
+  // enable bits at or above the design's stream count are written but hold nothing
   task automatic set_streams(int enable_mask, int carrier_mask);
     for (int s = 0; s < MAX_STREAMS; s++) begin
-      stream_enabled[s] = enable_mask[s];
+      stream_enabled[s] = enable_mask[s] && s < streams;
       stream_carrier[s] = carrier_mask[s];
     end
     reg_write(REG_STREAM_CARRIER, carrier_mask);
@@ -1563,15 +1564,17 @@ module feq_tb;
   task automatic test_backpressure();
     set_carrier(0, 0, 1'b0, 72, 4);
     set_carrier(1, 0, 1'b0, 5, 5);
-    set_streams(3'b110, 3'b100);
-    preload_weights(3'b110);
+    set_streams(4'b1110, 4'b1100);
+    preload_weights(4'b1110);
     backpressure = 1'b1;
     link_up(16'h0003);
 
-    // stream 0 is disabled and its words, frame mark included, must leave no trace
-    feed_pattern = '{1, 2, 1, 2, 0};
+    // stream 0 is disabled, and a three-stream design has no stream 3. the words of
+    // both, frame marks included, and the weight sets of stream 3 must leave no trace.
+    feed_pattern = '{1, 2, 3, 1, 2, 3, 0};
     feed(1, symbol_limit(1, 0, 2));
     feed(2, symbol_limit(2, 0, 2));
+    feed(3, symbol_limit(3, 0, 2));
     feed(0, 6000);
     drain();
     backpressure = 1'b0;
