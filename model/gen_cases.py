@@ -26,7 +26,7 @@ RUNS = ((0, 1), (2, None))
 # weight set of (stream, subframe counted from the first frame mark) in each run, set 0 elsewhere
 # and None where the estimator sends nothing
 RUN_WEIGHTS = (
-    {(0, 1): 1, (1, 0): 3, (2, 1): 1, (2, 2): 1},
+    {(0, 1): 1, (1, 0): 3, (2, 1): 1, (2, 2): 1, (3, 1): 2},
     {(0, 1): 1, (0, 2): 2, (0, 3): None},
 )
 
@@ -70,6 +70,8 @@ CASES = (
     Case(0, 1, 0, 0, 2, 12),
     Case(0, 1, 0, 0, 3, 4),
     Case(6, 1, 0, 0, 0, 0, frame=1),
+    Case(1, 0, 3, 1, 0, 4),
+    Case(2, 0, 3, 1, 1, 6),
 )
 
 
