@@ -205,6 +205,16 @@ hold-table:
 	$(python) flow/hold_by_group.py $(foreach run,$(hold_table_runs),build/signoff/$(run)/timing) > $(own_build)/hold_table.rst
 	cat $(own_build)/hold_table.rst
 
+# the buffer read of every macro, the stream select, the bank loop and the ten
+# worst endpoints at SS at one stage of the flow, for the run record
+PATHS_STAGE ?= detail_place
+
+.PHONY: read-paths
+read-paths:
+	@mkdir -p $(own_build)
+	PATHS_STAGE=$(PATHS_STAGE) $(flow_openroad) -log $(own_build)/paths_$(PATHS_STAGE).log flow/read_paths.tcl > /dev/null
+	grep -e '^buffer read' -e '^stream select' -e '^bank loop' -e '^worst slack' $(own_build)/paths_$(PATHS_STAGE).log
+
 # the worst paths and port paths of the last sign-off run, for the run record
 worst-paths:
 	$(python) flow/worst_paths.py $(signoff_dir)/timing > $(own_build)/worst_paths.rst
