@@ -198,11 +198,13 @@ phy-interface-fails:
 # (with release=2.0, release 1.1 against the derivative), from the two
 # sign-off runs' timing facts, for the run record
 hold_table_runs := $(if $(filter 2.0,$(release)),pasodoble_feq-1.1 pasodoble_feq4,pasodoble_feq pasodoble_feq-1.1)
+hold_table_labels := $(if $(filter 2.0,$(release)),"release 1.1" pasodoble_feq4,"release 1.0" "release 1.1")
 
 .PHONY: hold-table
 hold-table:
 	@mkdir -p $(own_build)
-	$(python) flow/hold_by_group.py $(foreach run,$(hold_table_runs),build/signoff/$(run)/timing) > $(own_build)/hold_table.rst
+	$(python) flow/hold_by_group.py $(foreach run,$(hold_table_runs),build/signoff/$(run)/timing) \
+	  --labels $(hold_table_labels) > $(own_build)/hold_table.rst
 	cat $(own_build)/hold_table.rst
 
 # the buffer read of every macro, the stream select, the bank loop and the ten

@@ -2,8 +2,11 @@
 Pasodoble-FEQ interface
 =======================
 
-The top is ``pasodoble_feq #(parameter int STREAMS = 3)``, with ``STREAMS``
-from 3 to 5. Core-domain ports are sampled and driven on the rising edge of
+The top is ``pasodoble_feq #(parameter int STREAMS = `FEQ_STREAMS)``, with
+``STREAMS`` from 3 to 5. The define ``FEQ_STREAMS`` is 3 unless the
+elaboration sets it. Release 1.x is built at three streams and the
+four-stream derivative ``pasodoble_feq4`` at four, with the same ports and
+registers. Core-domain ports are sampled and driven on the rising edge of
 ``core_clk``. On the valid/ready ports a word is transferred at a rising
 edge at which ``valid`` and ``ready`` are both high. Once ``valid`` is high,
 the word and ``last`` hold until the transfer. All outputs come from flops.
@@ -143,6 +146,10 @@ tag[2:0]        stream
 tag[3]          frame mark, data[31:0] is sample 0 of subframe 0 of a frame
 valid           the word is present
 ==============  ==============================================================
+
+A word tagged for a stream at or above ``STREAMS``, or for a stream whose bit
+in ``STREAM_EN`` is clear, is read from the FIFO and discarded, frame mark
+included. It reaches no buffer and changes no count.
 
 East data word
 --------------

@@ -18,13 +18,15 @@ box whose LEF, Liberty and simulation model are written by the project. Ports,
 word formats and registers are given in *Pasodoble-FEQ interface*.
 
 The parameter ``STREAMS`` of the top sets the number of sample streams. It
-defaults to 3 and accepts 3 to 5. It sets the number of window contexts, the
-number of buffer macros (three per stream), the width of the buffer read
-multiplexer and the low bits of the ``ID`` register. The default was chosen
-from the first synthesis (run record *r01: first full synthesis*), which gave
-79,489 cells at four streams and 75,432 at three. Three lies nearest the
-planned 52,000, and the outline is fixed with it at RTL freeze. Five is the
-upper bound because the weight banks hold 50 rows a stream in 256 rows.
+defaults to 3, the define ``FEQ_STREAMS``, and accepts 3 to 5. It sets the
+number of window contexts, the number of buffer macros (three per stream),
+the width of the buffer read multiplexer and the low bits of the ``ID``
+register. The default was chosen from the first synthesis (run record *r01:
+first full synthesis*), which gave 79,489 cells at four streams and 75,432 at
+three. Three lies nearest the planned 52,000, and the outline is fixed with it
+at RTL freeze. Five is the upper bound because the weight banks hold 50 rows
+a stream in 256 rows. The four-stream derivative is described under
+*Four-stream derivative*.
 
 
 Data flow
@@ -774,7 +776,9 @@ The testbench prints three figures:
   rate (limit 6,720),
 * ``FIGURE latency_cycles``, the largest latency over symbols granted to an
   idle engine, from a run with one active stream (limit 3,800),
-* the contended worst case of the workload run, printed without a limit.
+* the contended worst case of the workload run, printed without a limit
+  (10,633 cycles at three streams, 14,853 at four with both carriers
+  aligned).
 
 
 Floorplan and clocking
@@ -926,15 +930,18 @@ the east outputs word for word with the reference model. It has twelve runs.
 =================  ==================================================================
 run                content
 =================  ==================================================================
-workload           every stream at the full word rate with normal and MBSFN subframes,
-                   weights for each subframe, measures ``symbol_cycles`` and gives the
-                   activity for power
+workload           every stream at the full word rate, symbols 0 to 3 of subframe 0
+                   with the weights of subframes 0 and 1, a word at every word clock;
+                   at four streams both carriers on one advance, so that all four
+                   streams end each window together, with no overrun; measures
+                   ``symbol_cycles`` and gives the activity for power
 latency            one active stream, measures ``latency_cycles``
 mbsfn              MBSFN bitmaps with one and two normal-prefix symbols, advances of
                    0 and 127, all reference-signal patterns
 weights            weights that change each subframe, the next set offered at the
                    boundary while symbol 13 waits, late and incomplete sets
-backpressure       random ``rs_ready`` and ``eq_ready``, long stalls
+backpressure       random ``rs_ready`` and ``eq_ready``, long stalls; stream 3 fed with
+                   its weights, carried at four streams and discarded at three
 overrun            uneven sharing of the word rate, dropped symbols and counts
 fullscale          full-scale and near-full-scale symbols through the shift rules
 core_reset         core reset in mid-traffic, accesses in the first cycle after it
@@ -1009,3 +1016,178 @@ same treatment of bit 2 of ``u_wt.set_stream``, which also rests on random
 cycles, was tried in run r14 and taken back, because placement then put the
 FFT banks' read multiplexer west of all four banks and two of them faced
 away from it (*r14: the stream field trial*).
+
+
+Four-stream derivative
+======================
+
+Release 1.x serves three of the transceiver's four streams and discards words
+tagged for stream 3. The derivative ``pasodoble_feq4`` serves all four. It is
+the RTL of release 1.x elaborated at ``STREAMS`` = 4, with the same ports,
+pin order, budgets, clocks, modes, registers and PHY. The ``ID`` register
+reads 0x5046_0004. It has 12 buffer macros and 18 SRAM macros in all, the
+count that the requirements give for the block.
+
+Names and build
+---------------
+
+The derivative keeps the top module ``pasodoble_feq`` and every instance path
+of release 1.x (``u_phy``, ``u_fft``, ``u_wt`` and the rest), so one set of
+constraints and flow scripts serves both. ``STREAMS`` is set at elaboration.
+The flow passes it as the top parameter to synthesis, and sign-off's RTL
+checks take it from the define ``FEQ_STREAMS``, which the derivative's design
+description (``designs/pasodoble_feq4.json``) sets to 4 and whose default in
+the RTL is 3. The testbench reads the stream count from the ``ID`` register.
+
+==========================  ==================================  ==========================================
+item                        release 1.x                         derivative
+==========================  ==================================  ==========================================
+make                        ``release=1.0``, ``release=1.1``    ``release=2.0``
+design description          ``design.json``                     ``designs/pasodoble_feq4.json``
+sign-off configuration      ``signoff/pasodoble_feq.toml``,     ``signoff/pasodoble_feq4.toml``
+                            ``signoff/pasodoble_feq_1_1.toml``
+locked limits               ``pasodoble_feq.limits.toml``       ``pasodoble_feq4.limits.toml``
+build folder                ``build/flow``                      ``build/feq4/flow``
+flow threads                8                                   6
+==========================  ==================================  ==========================================
+
+The derivative's configuration adds two goals that release 1.1 set for
+itself: hold at least +6 ps in both modes at every corner, which covers the 4
+to 6 ps by which flat chip timing reads hold worse than the block alone, and
+setup at least +9 ps. The hand-off views of the derivative will name the cell
+``pasodoble_feq4`` (LEF macro, Liberty cell, GDS top cell, netlist module and
+SPEF design), renamed as they are written, so that a chip library can hold
+both variants. They are not built yet.
+
+Size
+----
+
+The planned size of the derivative is its own synthesized count, 79,773
+standard cells from the flow's flat synthesis in run r25, against 76,411 at
+three streams. By the per-unit tables, the fourth stream adds a window
+context (2,251 cells), a stream buffer with its macro select (768), a 4:1 in
+place of a 3:1 stream select in FFT control (506) and wider per-stream state
+in the scheduler, weight store and register file (452). The locked ``cells`` ceiling of 104,000 holds it. The table below is written by
+``make size-table release=2.0``. Its flat synthesis, run on one thread, gives
+79,754 cells, 19 fewer than the flow's synthesis on four.
+
+.. include:: size_by_unit_feq4.rst
+
+Memories and supply
+-------------------
+
+The 12 buffer macros take 16,854 um2, the four FFT banks and two weight banks
+4,213 um2 and the PHY 1,650 um2, 22,717 um2 in all. The weight banks hold 200
+of their 256 rows. The fixed supply loads rise from 34.5 mW to 39 mW (12 x
+1.5 + 6 x 1 + 15).
+
+Outline
+-------
+
+The outline follows the rule of release 1.x from the derivative's first full
+pass, run r25. Its standard cells after scan insertion, the clock trees and
+the repair that follows them (the ``shift_repair`` stage) take 10,731.4 um2.
+With 297 um2 of taps and 22,717 um2 of macros, the core at 52% is 64,900 um2,
+and 1.6 times as wide as tall it is 201.4 um by 322.3 um. Rounded to whole
+rows (0.54 um) and sites (0.054 um), the core is 322.272 um by 201.420 um (373
+rows), at 51.99%. The die adds a 2.16 um margin on each side and rounds its
+height to the north pins' track, 326.592 um by 205.792 um, 67,209 um2.
+
+The first pass was placed in a trial outline sized from 10,700 um2 of
+standard cells (release 1.x's 10,140 um2 scaled by the cell count), which
+rounds to the same core. The floorplan stage takes the area from the setting
+``FLOORPLAN_CELL_AREA`` of the derivative's build and holds it from then on.
+
+Regions
+-------
+
+Core coordinates in um, as the floorplan stage places the macros on the M4
+track grid.
+
+===================================  ======================================================
+region                               contents
+===================================  ======================================================
+x 0 to 30, y 73.2 to 128.2           PHY against the west edge, centred on the middle
+                                     (y 100.7), ring to x 35 and y 68.2 to 133.2
+x 0 to 45 outside the ring           PHY capture, word FIFO, window contexts, link
+                                     control, ring node
+x 45 to 181.3, y 117.4 to 201.4      north row of six buffer macros (streams 0 and 2)
+x 45 to 181.3, y 0 to 84             south row of six buffer macros (streams 1 and 3)
+x 45 to 181.3, y 84 to 117.4         write bus and read multiplexer trunk, 33.4 um
+x 187.9 to 255.4, y 58.5 to 143.0    FFT banks and the 34 um butterfly datapath
+x 255.4 to 272.1, y 116.9 to 201.4   weight banks, pins east
+x 255.4 to 322.3, y 0 to 116.9       equalizer, packing and east output registers, with
+                                     the 50 um column east of the weight banks
+===================================  ======================================================
+
+Unit k of the buffer rows holds macro k of every stream: streams 0 and 2 in a
+pair in the north row and streams 1 and 3 in a pair in the south row, each
+pair with its pins facing a 12 um channel, so that each stream's three macros
+stand in one row beside its write path (``FLOORPLAN_BUFFER_ORDER`` =
+``stream``). Release 1.x groups the macros by where their read data meet in
+the netlist, which at three streams gives the same order; at four it mixed
+streams and rows.
+
+The FFT banks stand 6.6 um east of the rows' end, as in release 1.x
+(``FLOORPLAN_ENGINE_GAP``). The floorplan of release 1.x places the engine
+from the east edge, which in the wider core would open the gap to 30.8 um,
+and the buffer read and the stream select both cross it in one cycle. The
+core's 24 um of added width goes to the east region, where the 201 east pins
+spread over 201.4 um. The core clock pin stays above the engine.
+
+Buffer read and stream select
+-----------------------------
+
+The 128-bit read is 12:1, a 3:1 multiplexer in each stream on the registered
+macro select and a 4:1 multiplexer in ``fft_ctrl`` on the stream field of
+``u_fft.engine_desc``, and stays one cycle, registered at the engine
+(``u_fft.load_word``). The data path has the budget of release 1.x: 920 ps
+for the multiplexer and wire after the macro's 240 ps and the uncertainty and
+setup, about 875 ps of nominal delay after 5% OCV. The farthest read pin
+(stream 1, macro 0, at x 45) is about 150 um in x and 70 um in y from the
+load register.
+
+The stream select is the path that limited release 1.x (-40.9 ps in r05,
++20.0 ps at release). At four streams each select bit steers a 4:1
+multiplexer on all 128 bits, so it carries about four times the 128-bit load
+through its buffer tree. Both paths are read at every stage with ``make
+read-paths release=2.0 PATHS_STAGE=STAGE``. If placement cannot close the
+select, the change is a registered one-hot stream select in each
+``stream_buf`` with the four words ORed in ``fft_ctrl``. That is an RTL change
+after freeze, which reaches release 1.x too, and is made only with a placed
+report as its reason.
+
+Budgets at four streams
+-----------------------
+
+Throughput is that of release 1.x, since the PHY's word rate is shared by all
+streams: one symbol every 6,720 cycles. The scheduler bound at N = 4 leaves
+1,700 cycles (13,440 against 11,740). The latency without contention is
+unchanged and is measured in the one-stream run. With four aligned streams
+the last symbol of a window leaves about 14,970 cycles after its last sample,
+which has no limit. Scan stays eight chains at 100 MHz, about 833 flops each.
+Hold at SS and FF must keep +6 ps in both modes and setup at SS +9 ps, and
+the flow's own hold repair is to read hold as sign-off does, one corner a
+session with the clock gates' arcs timed in ``shift``.
+
+Release 1.x
+-----------
+
+Release 1.x stays buildable from the same scripts. Every change that the
+derivative needed in a script, constraint or RTL file shared with release
+1.x is a setting whose default gives release 1.x's commands exactly:
+
+==========================  ==================================  ===========================
+setting                     release 1.x                         derivative
+==========================  ==================================  ===========================
+``FEQ_STREAMS``             unset, 3                            4 (design description)
+``STREAMS`` (make)          3                                   4
+``FLOW_DIR``                ``build/flow``                      ``build/feq4/flow``
+``FLOORPLAN_CELL_AREA``     unset, 10,140.1 um2                 10,731.4 um2
+``FLOORPLAN_ENGINE_GAP``    unset, engine from the east edge    6.6 um past the buffer rows
+``FLOORPLAN_BUFFER_ORDER``  unset, read data groups             ``stream``
+==========================  ==================================  ===========================
+
+After these changes release 1.x was rebuilt from an empty build, with the
+hold ECO of release 1.1 and its sign-off (run r24, *r24: release 1.x rebuilt
+at the head*).

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold slack by endpoint group, mode and corner, from sign-off's timing facts.
 
-    hold_by_group.py BEFORE_TIMING AFTER_TIMING [--bound-ps 6]
+    hold_by_group.py BEFORE_TIMING AFTER_TIMING [--bound-ps 6] [--labels BEFORE AFTER]
 
 Each argument is a sign-off run's timing folder (build/signoff/NAME/timing),
 which holds MODE/CORNER/sta.tsv. The script prints, as an RST table, for
@@ -69,9 +69,10 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--bound-ps", type=float, default=6.0)
+    parser.add_argument("--labels", nargs=2, default=["before", "after"], help="the two runs' column headings")
     args = parser.parse_args()
 
-    header = ["mode", "corner", "endpoints", "before", "after"]
+    header = ["mode", "corner", "endpoints", *args.labels]
     lines = []
     for mode in MODES:
         for corner in CORNERS:
