@@ -30,9 +30,10 @@ flow_build := build/feq4/flow
 final_build = $(flow_build)
 final_target := gds
 own_build := build/feq4
-# trial outline of the first full pass: the cell area of release 1.x after
-# scan, trees and repair (10,140 um2), scaled by the synthesized cell count
-export FLOORPLAN_CELL_AREA := 10700
+# The outline is fixed from the standard-cell area of the first full pass
+# (r25) after scan, trees and repair. Its trial outline, from 10,700 um2,
+# rounded to the same core.
+export FLOORPLAN_CELL_AREA := 10731.4
 export FLOORPLAN_ENGINE_GAP := 6.6
 export FLOORPLAN_BUFFER_ORDER := stream
 flow_threads := 6

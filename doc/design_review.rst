@@ -121,3 +121,66 @@ of the flow and does not exist yet.
      - medium
      - rank by samples left before overwrite, lower stream on ties
      - stalls, overrun
+
+Four-stream derivative
+----------------------
+
+The plan of the derivative ``pasodoble_feq4`` was reviewed in the same way
+before its first full pass. Rows D1 to D4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 25 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Only the data path of the 12:1 buffer read was budgeted. The stream
+       select (``u_fft.engine_desc`` into ``u_fft.load_word``) limited
+       release 1.x (-40.9 ps in r05, +20.0 ps at release). Placed from the
+       east edge of a 322 um core, the FFT banks stand 30.8 um from the
+       buffer rows instead of 6.6 um, and each select bit now steers a 4:1
+       multiplexer.
+     - high
+     - the engine kept 6.6 um from the rows (``FLOORPLAN_ENGINE_GAP``), the
+       added width to the east region; the select read at every stage; a
+       registered one-hot select as the RTL fallback, only on a placed report
+     - ``make read-paths release=2.0`` in run r25: select +27.8 ps and
+       buffer read +493.6 ps placed, +92.9 ps and +338.0 ps routed; sign-off
+       setup +16.8 ps in r25
+   * - D2
+     - A configuration top that instantiates ``pasodoble_feq`` prefixes
+       every instance path, so the floorplan finds no weight bank and
+       ``get_pins u_phy/word_clk`` matches nothing, which leaves ``phy_clk``
+       undefined and the PHY capture unconstrained.
+     - medium
+     - the top module and every instance path kept, ``STREAMS`` set at
+       elaboration (flow parameter, define ``FEQ_STREAMS`` with default 3),
+       the cell renamed only in the hand-off views
+     - r25's sign-off: sdc passes with no unmatched object and ``phy_clk``
+       on ``u_phy/word_clk``, and the PHY interface is timed (setup +3,766.6
+       ps); the renamed hand-off views are not built yet
+   * - D3
+     - The shared scripts hold release 1.x's names and constants (the build
+       folder, the 10,140 um2 cell area), so editing them for the derivative
+       changes 1.x's stage keys, and a rebuilt 1.0 would no longer be the
+       released one, under a hold ECO whose frozen check still passes.
+     - medium
+     - every shared change a setting whose default gives 1.x's commands; the
+       rest in the derivative's own files
+     - run r24: release 1.x rebuilt from an empty build at the head; every
+       stage key changed, every 1.0 database equals r23's, and sign-off
+       passes with the record's 16 figures equal to r22's
+   * - D4
+     - The derivative's configuration included only the limits, so a
+       derivative at release 1.0's +2.76 ps of hold would pass.
+     - low
+     - goals ``hold_slack_ns`` at least 0.006 and ``setup_slack_ns`` at least
+       0.009 in ``signoff/pasodoble_feq4.toml``; the flow's hold repair to
+       read hold as sign-off does
+     - r25's sign-off goals check, which fails on hold at +2.78 ps (listed
+       in ``signoff/pending``); the flow's hold repair is still that of
+       release 1.0

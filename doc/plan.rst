@@ -1143,9 +1143,10 @@ macro select and a 4:1 multiplexer in ``fft_ctrl`` on the stream field of
 ``u_fft.engine_desc``, and stays one cycle, registered at the engine
 (``u_fft.load_word``). The data path has the budget of release 1.x: 920 ps
 for the multiplexer and wire after the macro's 240 ps and the uncertainty and
-setup, about 875 ps of nominal delay after 5% OCV. The farthest read pin
-(stream 1, macro 0, at x 45) is about 150 um in x and 70 um in y from the
-load register.
+setup, about 875 ps of nominal delay after 5% OCV. In run r25 the placer put
+the load register in the middle band at x 142 to 168 um, west of the FFT
+banks, about 100 um in x from the farthest read pins (stream 1 and 0, macro
+0), and the data path kept +338 ps.
 
 The stream select is the path that limited release 1.x (-40.9 ps in r05,
 +20.0 ps at release). At four streams each select bit steers a 4:1

@@ -286,3 +286,25 @@ decided something is linked from the first column.
      - +7.02
      - 0
      - 0 router markers
+   * - `r24 <r24_release_1_rebuild.rst>`_
+     - bbfc580, clean clone, empty build
+     - release 1.x rebuilt at the head: make gds, hold ECO, make signoff release=1.1 (SIGNOFF PASS, the record 16 of 16); stage keys changed: all 18 of the 1.0 flow, 15 of the hold ECO's 16; databases equal to r23's
+     - 3
+     - 83,023 routed
+     - 29,094 (routed, with macros and taps)
+     - +9.95
+     - 0
+     - +7.02
+     - 0
+     - 0 router markers
+   * - `r25 <r25_feq4_first_pass.rst>`_
+     - bbfc580 (flow), d6f7ae1 (sign-off)
+     - four-stream derivative, first full pass to GDS and sign-off (SIGNOFF FAIL: electrical, goals, record)
+     - 4
+     - 79,773 synthesized, 86,617 routed
+     - 33,769 (routed, with macros and taps)
+     - +16.76
+     - 0
+     - +2.78
+     - 0
+     - 0 router markers

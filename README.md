@@ -8,7 +8,9 @@ time and equalizes the 1,200 used subcarriers with per-resource-block weights
 from the channel estimator. Reference-signal bins leave raw on `rs_*` and
 equalized data on `eq_*`. The block is one flat level, `pasodoble_feq`, with
 three streams (`STREAMS` = 3), 15 SRAM macros and the PHY macro `rflink_phy`,
-whose LEF, Liberty and simulation model are part of this repository.
+whose LEF, Liberty and simulation model are part of this repository. The
+four-stream derivative `pasodoble_feq4` (the same RTL at `STREAMS` = 4, 18
+SRAM macros) is in progress; its first full pass is described below.
 
 ![routed layout](doc/layout.png)
 
@@ -44,11 +46,52 @@ the release bars: 31 checks passed, the record among them (18 of 18 figures
 equal to r22's), nothing pending, and all 27 steps passed: this is
 **release 1.1**, at commit 244188d.
 
+Run r24 rebuilt release 1.x from an empty build in a clean clone of commit
+bbfc580, after the settings that the four-stream derivative needs had gone
+into the shared scripts (`make gds`, `make hold-eco`, `make signoff
+release=1.1`). Every stage key changed, every database of the 1.0 flow came
+out byte for byte as r23's, and the sign-off ended `SIGNOFF PASS` with the
+record check's 16 figures equal to r22's (83,023 cells, 644,177 um of wire,
+setup +9.949 ps, hold +7.02 ps); `runs/r24_release_1_rebuild.rst`.
+
 **Release 1.0** (commit 8d979b7) stays buildable and listed: `make gds`
-rebuilds its database with every stage key of the frozen flow matching, and
+rebuilds its database (at the head under new stage keys, with the same
+databases, as r24 showed), and
 `make signoff` (release 1.0 is the default) signs it off with
 `signoff/pasodoble_feq.toml`; r17 recorded it and r18 released it
 (`runs/r17_closing.rst`).
+
+## Four-stream derivative: first full pass
+
+`pasodoble_feq4` serves all four streams of the transceiver, where release
+1.x discards stream 3. It is the RTL of release 1.x elaborated at `STREAMS`
+= 4 (define `FEQ_STREAMS` in `designs/pasodoble_feq4.json`, top parameter
+in synthesis), with the top module, instance paths, ports, pin order and
+constraints of release 1.x, built by `make signoff release=2.0` into
+`build/feq4` and judged by `signoff/pasodoble_feq4.toml`. It is not signed
+off. The plan's section *Four-stream derivative* gives its floorplan and
+budgets, and `runs/r25_feq4_first_pass.rst` the run.
+
+![four-stream derivative, routed](doc/layout_feq4.png)
+
+| item | r25 (flow at bbfc580, sign-off at d6f7ae1) |
+|---|---|
+| synthesized cells | 79,773 (planned size of the derivative; 76,411 at three streams), 86,617 routed |
+| outline | core 322.272 x 201.420 um, die 326.592 x 205.792 um (67,209 um2), 52.02% used |
+| buffer read, worst of 12 macros | +493.6 ps placed, +338.0 ps routed (stream 1, macro 0) |
+| stream select (`u_fft.engine_desc` to `u_fft.load_word`) | +27.8 ps placed, +92.9 ps routed |
+| setup at SS, sign-off | +16.76 ps (equalizer multiplier), bank loop +18.4 ps |
+| hold, sign-off | +2.78 ps at FF (`wt_data[42]`), below the derivative's goal of +6 ps |
+| routing | no global-route overflow, 0 router markers, 645,959 um |
+| bench | symbol 3,715 cycles, latency 3,727, contended 14,853, all 12 runs at four streams |
+| PHY drop | 1.110% (VDD) and 1.215% (VSS), at most 1.5% |
+| power | 88.2 mW at TT on the workload |
+| verdict | `SIGNOFF FAIL`, 27 checks passed; failed: electrical (7 slew pins at 0.329 ns against 0.32 at SS), goals (hold), record (no row yet) |
+
+Open for closure: the slew of one buffer in the stream select's tree, hold
+to +6 ps, FFT banks 0 and 1 facing away from their read data (the project's
+floorplan check), the record run, and the hand-off views under the name
+`pasodoble_feq4`. Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -175,12 +218,14 @@ and the installed sign-off command `signoff`, which judges the design.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the checks that every landing runs (16 steps, 9 minutes from a clean clone at commit 244188d with `.ci/run` and an empty HOME, while a sign-off run shared the host) |
+| `make ci` | the test command: the checks that every landing runs (17 steps, the bench at three and at four streams among them; 10 minutes from a clean clone at commit 2c72d8d with `.ci/run` and an empty HOME, while a sign-off run shared the host) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make detail-place` | the flow from synthesis through detailed placement |
 | `make gds` | the flow on to scan chains, clock trees, routing, the ECO stages in each mode, the clock-slew stage, the Vt swap, fill and GDS: release 1.0's database |
 | `make hold-eco` | release 1.1's hold ECO on that database, in `build/hold_eco` (`flow/hold_eco.mk`); `make hold-eco-check` reads its result against the targets |
 | `make signoff` | every result from a clean checkout, the layout picture, the whole sign-off and the own scripts for release 1.0; with `release=1.1` the same on the hold ECO's database and its configuration, writing to `build/signoff/pasodoble_feq-1.1` and `build/release_1.1`; `SIGNOFF_FLAGS=--record` rewrites the release's rows of `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` (in a later run of its own: sign-off refuses both in one) applies the release bars |
+| `make gds release=2.0`, `make signoff release=2.0` | the four-stream derivative's flow in `build/feq4/flow`, and its sign-off with the project's steps that read its layout |
+| `make read-paths PATHS_STAGE=stage` | the buffer read of each macro, the stream select, the bank loop and the ten worst endpoints at one stage of the flow (with `release=2.0`, of the derivative) |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | the floorplan and scan targets on the placed database |
 | `make model` | regenerates `tests/cases` from the reference model |
