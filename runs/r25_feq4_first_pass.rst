@@ -60,9 +60,10 @@ After detailed placement the ten worst endpoints were all in the weight
 store (``u_wt.set_stream[1]``, ``u_wt.written[3]`` and others, -64 to -70
 ps), through the header check's 30 gates. The repair after the clock tree
 took them to +10.4 ps. Global routing reported no overflow on any layer
-(usage 15.5%), with setup +10.26 ps and hold +5.01 ps in the flow's reading.
-Detailed routing cleared its markers in seven iterations (24,467, 4,002,
-2,480, 67, 5, 5, 0). The func ECO and the shift ECO routed without DRT-1231.
+(usage 15.5% over M2 to M7, M2 the fullest at 26.1% and M3 at 23.2%), with
+setup +10.26 ps and hold +5.01 ps in the flow's reading. Detailed routing
+cleared its markers in seven iterations (24,467, 4,002, 2,480, 67, 5, 5, 0).
+The func ECO and the shift ECO routed without DRT-1231.
 
 Sign-off
 --------
@@ -100,7 +101,25 @@ decks                   drc (139 of 693 windows) and lvs pass
 project                 lock passes; goals fail on hold; record has no row
 ======================  ============================================================
 
-The seven slew pins are the loads of one BUFx2 (``_118167_``, super-low Vt)
+The ten worst setup endpoints of sign-off (func, SS; ``make worst-paths
+release=2.0``):
+
+.. code-block:: text
+
+   slack ps  start                                  end
+       16.8  u_eq.u_buffer.x[38]$_DFFE_PP_/QN       u_eq.u_cmul_upper.re_im_high[22]$_DFFE_PP_/D
+       18.4  u_fft.u_bfly.butterfly[97]$_DFF_P_/QN  u_fft.u_bfly.u_cmul_3.re_sin_high[22]$_DFF_P_/D
+       19.6  u_eq.u_buffer.x[42]$_DFFE_PP_/QN       u_eq.u_cmul_upper.re_im_low[23]$_DFFE_PP_/D
+       22.2  u_fft.u_bfly.butterfly[104]$_DFF_P_/QN u_fft.u_bfly.u_cmul_3.re_sin_low[23]$_DFF_P_/D
+       23.1  u_fft.u_twiddle.twiddle[93]$_DFF_P_/QN u_fft.u_bfly.u_cmul_3.im_sin_high[22]$_DFF_P_/D
+       23.3  u_eq.u_buffer.x[38]$_DFFE_PP_/QN       u_eq.u_cmul_upper.re_im_high[23]$_DFFE_PP_/D
+       24.7  u_fft.u_twiddle.twiddle[70]$_DFF_P_/QN u_fft.u_bfly.u_cmul_3.im_cos_low[23]$_DFF_P_/D
+       24.7  u_fft.u_twiddle.twiddle[72]$_DFF_P_/QN u_fft.u_bfly.u_cmul_3.im_cos_high[20]$_DFF_P_/D
+       25.4  u_fft.u_twiddle.twiddle[70]$_DFF_P_/QN u_fft.u_bfly.u_cmul_3.im_cos_low[20]$_DFF_P_/D
+       26.9  u_eq.u_buffer.x[48]$_DFFE_PP_/QN       u_eq.u_cmul_upper.im_im_high[22]$_DFFE_PP_/D
+
+Neither the buffer read nor the stream select is among them. The seven slew
+pins are the loads of one BUFx2 (``_118167_``, super-low Vt)
 that drives eight buffers and two gates of the stream select's fan-out tree.
 The ECO stages repair slew by the flow's own reading, and the Vt swap moves a
 slow driver to the super-low Vt, which this one already is. The worst hold is

@@ -218,7 +218,7 @@ and the installed sign-off command `signoff`, which judges the design.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the checks that every landing runs (17 steps, the bench at three and at four streams among them; 10 minutes from a clean clone at commit 2c72d8d with `.ci/run` and an empty HOME, while a sign-off run shared the host) |
+| `make ci` | the test command: the checks that every landing runs (17 steps, the bench at three and at four streams among them; 9 minutes from a clean clone at commit 1aae655 with `.ci/run` and an empty HOME) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make detail-place` | the flow from synthesis through detailed placement |
 | `make gds` | the flow on to scan chains, clock trees, routing, the ECO stages in each mode, the clock-slew stage, the Vt swap, fill and GDS: release 1.0's database |
