@@ -121,8 +121,12 @@ release=2.0``):
 Neither the buffer read nor the stream select is among them. The seven slew
 pins are the loads of one BUFx2 (``_118167_``, super-low Vt)
 that drives eight buffers and two gates of the stream select's fan-out tree.
-The ECO stages repair slew by the flow's own reading, and the Vt swap moves a
-slow driver to the super-low Vt, which this one already is. The worst hold is
+The flow sees them too. The Vt swap stage found ten pins over the limit
+after the last route, moved the three AO21 drivers among them to the
+super-low Vt, which cleared their pins, and left ``_118167_``, which is
+already super-low Vt; the stage neither upsizes a driver nor stops on what
+it leaves (its log, ``vt_swap_func.log``, and the flow's own reading of the
+final database, 328.97 ps at ``_119442_/A``). The worst hold is
 +2.78 ps at FF, under the derivative's goal of +6 ps; the flow's own hold
 repair, which times both corners in one session, stopped at +4.75 ps.
 
