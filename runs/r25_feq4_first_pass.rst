@@ -2,12 +2,14 @@
 r25: first full pass of the four-stream derivative
 ==================================================
 
-``make gds release=2.0`` from an empty derivative build at commit bbfc580
-(synthesis taken from a run of the same flow command at 6a9c9aa, whose RTL
-and settings are those of bbfc580), then ``make signoff release=2.0`` at
-d6f7ae1, whose changes after bbfc580 touch no flow input. Six threads, beside
-run r24 on eight. The flow took 80 minutes to GDS, detailed routing 27 of
-them, and the sign-off run 35 minutes.
+``make gds release=2.0`` from an empty derivative build at commit bbfc580,
+then ``make signoff release=2.0`` at d6f7ae1, whose changes after bbfc580
+touch no flow input. The synthesis was copied in under its stage key from
+the same ORFS command run on four threads on the same RTL, since the count
+does not depend on the thread count (at three streams, four and eight
+threads gave the same netlist). Six threads, beside run r24 on eight. The
+flow took 80 minutes from the floorplan to GDS, detailed routing 27 of them,
+and the sign-off run 35 minutes.
 
 The pass reached GDS with no router violation and no global-route overflow.
 Setup and hold are met at every corner in both modes. Sign-off failed three
