@@ -1062,14 +1062,15 @@ both variants. They are not built yet.
 Size
 ----
 
-The planned size of the derivative is its own synthesized count, 79,773
-standard cells from the flow's flat synthesis in run r25, against 76,411 at
-three streams. By the per-unit tables, the fourth stream adds a window
-context (2,251 cells), a stream buffer with its macro select (768), a 4:1 in
-place of a 3:1 stream select in FFT control (506) and wider per-stream state
-in the scheduler, weight store and register file (452). The locked ``cells`` ceiling of 104,000 holds it. The table below is written by
-``make size-table release=2.0``. Its flat synthesis, run on one thread, gives
-79,754 cells, 19 fewer than the flow's synthesis on four.
+The planned size of the derivative is its own synthesized count, 79,754
+standard cells from the flow's flat synthesis in run r25 (79,773 with the 19
+macros), against 76,411 at three streams. By the per-unit tables, the fourth
+stream adds a window context (2,251 cells), a stream buffer with its macro
+select (768), a 4:1 in place of a 3:1 stream select in FFT control (506) and
+wider per-stream state in the scheduler, weight store and register file
+(452). The locked ``cells`` ceiling of 104,000 holds it. The table below is
+written by ``make size-table release=2.0``, whose flat synthesis equals
+r25's.
 
 .. include:: size_by_unit_feq4.rst
 

@@ -5,11 +5,12 @@ r25: first full pass of the four-stream derivative
 ``make gds release=2.0`` from an empty derivative build at commit bbfc580,
 then ``make signoff release=2.0`` at d6f7ae1, whose changes after bbfc580
 touch no flow input. The synthesis was copied in under its stage key from
-the same ORFS command run on four threads on the same RTL, since the count
-does not depend on the thread count (at three streams, four and eight
-threads gave the same netlist). Six threads, beside run r24 on eight. The
-flow took 80 minutes from the floorplan to GDS, detailed routing 27 of them,
-and the sign-off run 35 minutes.
+the same ORFS command run on four threads on the same RTL, since the netlist
+does not depend on the thread count (the size table's synthesis on one
+thread gave the same netlist, and at three streams four and eight threads
+did). Six threads, beside run r24 on eight. The flow took 80 minutes from
+the floorplan to GDS, detailed routing 27 of them, and the sign-off run 35
+minutes.
 
 The pass reached GDS with no router violation and no global-route overflow.
 Setup and hold are met at every corner in both modes. Sign-off failed three
@@ -19,8 +20,8 @@ and the record, which has no row for the derivative yet.
 Synthesis and floorplan
 -----------------------
 
-The flow's flat synthesis at ``STREAMS`` = 4 gave 79,773 cells, 9,435.8 um2
-of standard cells, against 76,411 at three streams. The trial outline came
+The flow's flat synthesis at ``STREAMS`` = 4 gave 79,754 standard cells
+(9,435.8 um2) and 19 macros, against 76,411 cells at three streams. The trial outline came
 from 10,700 um2 of standard cells: core 322.272 x 201.420 um, die 326.592 x
 205.792 um (67,209 um2), 51.94% at the floorplan.
 

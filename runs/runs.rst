@@ -301,7 +301,7 @@ decided something is linked from the first column.
      - bbfc580 (flow), d6f7ae1 (sign-off)
      - four-stream derivative, first full pass to GDS and sign-off (SIGNOFF FAIL: electrical, goals, record)
      - 4
-     - 79,773 synthesized, 86,617 routed
+     - 79,754 synthesized, 86,617 routed
      - 33,769 (routed, with macros and taps)
      - +16.76
      - 0

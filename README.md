@@ -76,7 +76,7 @@ budgets, and `runs/r25_feq4_first_pass.rst` the run.
 
 | item | r25 (flow at bbfc580, sign-off at d6f7ae1) |
 |---|---|
-| synthesized cells | 79,773 (planned size of the derivative; 76,411 at three streams), 86,617 routed |
+| synthesized cells | 79,754 standard cells (planned size of the derivative; 76,411 at three streams), 86,617 routed |
 | outline | core 322.272 x 201.420 um, die 326.592 x 205.792 um (67,209 um2), 52.02% used |
 | buffer read, worst of 12 macros | +493.6 ps placed, +338.0 ps routed (stream 1, macro 0) |
 | stream select (`u_fft.engine_desc` to `u_fft.load_word`) | +27.8 ps placed, +92.9 ps routed |
