@@ -79,6 +79,10 @@ abstract check and the timing-model check among them. The whole command took
 2 h 57 min: the 1.0 flow 83 minutes, the hold ECO 44 and the sign-off with
 its steps 51, beside r25 on six threads.
 
-Release 1.1 itself was built at its commit 244188d in r22 and r23 (on r22's
-databases). No separate build of a checkout of 244188d was run here; r24's
-databases equal r23's, which stands for it.
+Run r26 then built release 1.1 from its own commit: ``make gds && make
+hold-eco`` from an empty build in a clean clone of 244188d, eight threads,
+alone. Every database of the 1.0 flow and the 1.0 netlist equal r24's (and
+so r23's); its stage keys from the grid on equal r23's, and the synthesis
+and floorplan keys differ, since the netlist's ``src`` attributes hold the
+clone's path. The hold ECO of r26 had not finished when this record was
+written, and no sign-off was run on r26.

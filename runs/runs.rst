@@ -308,3 +308,14 @@ decided something is linked from the first column.
      - +2.78
      - 0
      - 0 router markers
+   * - `r26 <r24_release_1_rebuild.rst>`_
+     - 244188d, clean clone, empty build
+     - release 1.1 rebuilt from its commit: make gds (1.0 databases equal r24's); the hold ECO had not finished at the record; no sign-off
+     - 3
+     - 83,023 routed
+     - 29,094 (routed, with macros and taps)
+     -
+     -
+     -
+     - 0
+     - 0 router markers
