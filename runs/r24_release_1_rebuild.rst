@@ -81,8 +81,9 @@ its steps 51, beside r25 on six threads.
 
 Run r26 then built release 1.1 from its own commit: ``make gds && make
 hold-eco`` from an empty build in a clean clone of 244188d, eight threads,
-alone. Every database of the 1.0 flow and the 1.0 netlist equal r24's (and
-so r23's); its stage keys from the grid on equal r23's, and the synthesis
-and floorplan keys differ, since the netlist's ``src`` attributes hold the
-clone's path. The hold ECO of r26 had not finished when this record was
-written, and no sign-off was run on r26.
+alone, in 2 h 16 min. Every database of the 1.0 flow, the 1.0 netlist and
+the hold ECO's DEF and netlist equal r24's (and so r23's), the ECO's SPEF
+differs only in its ``*DATE`` line and its GDS only in the header's time
+stamp. Its stage keys from the grid on equal r23's; the synthesis and
+floorplan keys differ, since the netlist's ``src`` attributes hold the
+clone's path. No sign-off was run on r26, whose layout is r24's.

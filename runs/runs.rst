@@ -310,7 +310,7 @@ decided something is linked from the first column.
      - 0 router markers
    * - `r26 <r24_release_1_rebuild.rst>`_
      - 244188d, clean clone, empty build
-     - release 1.1 rebuilt from its commit: make gds (1.0 databases equal r24's); the hold ECO had not finished at the record; no sign-off
+     - release 1.1 rebuilt from its commit: make gds and the hold ECO; 1.0 databases and the ECO's DEF, netlist and SPEF equal r24's; no sign-off
      - 3
      - 83,023 routed
      - 29,094 (routed, with macros and taps)

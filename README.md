@@ -53,9 +53,9 @@ release=1.1`). Every stage key changed, every database of the 1.0 flow came
 out byte for byte as r23's, and the sign-off ended `SIGNOFF PASS` with the
 record check's 16 figures equal to r22's (83,023 cells, 644,177 um of wire,
 setup +9.949 ps, hold +7.02 ps); `runs/r24_release_1_rebuild.rst`.
-Run r26 rebuilt release 1.0 from an empty build at release 1.1's commit
-244188d (`make gds`) and gave the same databases; its hold ECO had not
-finished when this was written.
+Run r26 rebuilt release 1.1 from an empty build at its own commit 244188d
+(`make gds`, `make hold-eco`) and gave the same 1.0 databases and the same
+ECO layout (DEF, netlist, and SPEF but its date line).
 
 **Release 1.0** (commit 8d979b7) stays buildable and listed: `make gds`
 rebuilds its database (at the head under new stage keys, with the same
