@@ -13,18 +13,21 @@ release ?= 1.0
 ifeq ($(release),1.0)
 config := signoff/pasodoble_feq.toml
 signoff_name := pasodoble_feq
+handoff_name := pasodoble_feq
 final_build = $(flow_build)
 final_target := gds doc/layout.png
 own_build := build
 else ifeq ($(release),1.1)
 config := signoff/pasodoble_feq_1_1.toml
 signoff_name := pasodoble_feq-1.1
+handoff_name := pasodoble_feq
 final_build = $(eco_build)
 final_target := hold-eco
 own_build := build/release_1.1
 else ifeq ($(release),2.0)
 config := signoff/pasodoble_feq4.toml
 signoff_name := pasodoble_feq4
+handoff_name := pasodoble_feq4
 STREAMS := 4
 flow_build := build/feq4/flow
 final_build = $(flow_build)
@@ -36,6 +39,13 @@ own_build := build/feq4
 export FLOORPLAN_CELL_AREA := 10731.4
 export FLOORPLAN_ENGINE_GAP := 6.6
 export FLOORPLAN_BUFFER_ORDER := stream
+export FLOORPLAN_FFT_FACING := west
+# Hold is repaired at FF in sessions of that corner alone, as sign-off times
+# it, with a margin over the +6 ps goal; the routed slew repair keeps 10% of
+# the limit for the ECO's own route (flow/eco.tcl).
+export FLOW_HOLD_CORNER := ff
+export FLOW_HOLD_MARGIN := 10
+export FLOW_SLEW_MARGIN := 10
 flow_threads := 6
 else
 $(error release is 1.0, 1.1 or 2.0, not $(release))
@@ -45,6 +55,7 @@ signoff_dir := build/signoff/$(signoff_name)
 export FINAL_DIR = $(final_build)
 export SIGNOFF_DIR = $(signoff_dir)
 export HANDOFF_DIR = $(handoff_build)
+export HANDOFF_NAME = $(handoff_name)
 export INTEGRATION_DIR = $(own_build)/integration
 
 .PHONY: all ci signoff signoff-run final-floorplan-check scan-shift scan-shift-fails phy-drop phy-drop-fails function early \
@@ -195,18 +206,26 @@ phy-interface:
 phy-interface-fails:
 	if $(python) flow/phy_interface.py $(own_build)/phy_interface --spoil-ps 5000; then echo "the PHY interface check passed 5 ns less slack"; exit 1; fi
 
-# hold by endpoint group, mode and corner, release 1.0 against release 1.1
-# (with release=2.0, release 1.1 against the derivative), from the two
-# sign-off runs' timing facts, for the run record
-hold_table_runs := $(if $(filter 2.0,$(release)),pasodoble_feq-1.1 pasodoble_feq4,pasodoble_feq pasodoble_feq-1.1)
-hold_table_labels := $(if $(filter 2.0,$(release)),"release 1.1" pasodoble_feq4,"release 1.0" "release 1.1")
+# hold by endpoint group, mode and corner, from the sign-off runs' timing
+# facts, for the run record: release 1.0 against release 1.1, and with
+# release=2.0 the derivative's own run alone. hold-table-compare puts release
+# 1.1 beside the derivative; it reads both sign-off folders and is no step of
+# make signoff.
+hold_table_runs := $(if $(filter 2.0,$(release)),pasodoble_feq4,pasodoble_feq pasodoble_feq-1.1)
+hold_table_labels := $(if $(filter 2.0,$(release)),pasodoble_feq4,"release 1.0" "release 1.1")
 
-.PHONY: hold-table
+.PHONY: hold-table hold-table-compare
 hold-table:
 	@mkdir -p $(own_build)
 	$(python) flow/hold_by_group.py $(foreach run,$(hold_table_runs),build/signoff/$(run)/timing) \
 	  --labels $(hold_table_labels) > $(own_build)/hold_table.rst
 	cat $(own_build)/hold_table.rst
+
+hold-table-compare:
+	@mkdir -p $(own_build)
+	$(python) flow/hold_by_group.py build/signoff/pasodoble_feq-1.1/timing build/signoff/pasodoble_feq4/timing \
+	  --labels "release 1.1" pasodoble_feq4 > $(own_build)/hold_table_compare.rst
+	cat $(own_build)/hold_table_compare.rst
 
 # the buffer read of every macro, the stream select, the bank loop and the ten
 # worst endpoints at SS at one stage of the flow, for the run record
@@ -253,10 +272,14 @@ reset-path-proof-fails:
 
 .PHONY: pin-table insertion-report
 
-# pin table of the finished database
+# pin table of the finished database, for release 1.x in doc/pin_table.rst
+pin_table := doc/pin_table$(if $(filter 2.0,$(release)),_feq4).rst
+pin_table_command := make pin-table$(if $(filter-out 1.0,$(release)), release=$(release))
+
 pin-table:
 	@mkdir -p $(own_build)/integration
-	openroad -no_init -exit -threads 2 -log $(own_build)/integration/pin_table.log flow/pin_table.tcl
+	PIN_TABLE_RST=$(pin_table) PIN_TABLE_COMMAND='$(pin_table_command)' \
+	  openroad -no_init -exit -threads 2 -log $(own_build)/integration/pin_table.log flow/pin_table.tcl
 
 # clock insertion delay to the port registers and the port paths, one corner
 # a session

@@ -1,9 +1,37 @@
 set mode $::env(ECO_MODE)
 set platform $::env(FLOW_HOME)/platforms/asap7
-lassign [dict get {func {detail_route eco_func} shift {eco_func eco}} $mode] input output
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+
+# Settings of the four-stream derivative, unset in release 1.x:
+#   FLOW_HOLD_CORNER  hold is repaired in sessions that time that corner
+#                     alone, as sign-off does: the func session repairs
+#                     slew and setup only, a session of its own (mode hold)
+#                     repairs func's hold, and the shift session follows it.
+#                     With both corners loaded, the port budgets and the
+#                     clock gates' arcs are not timed at the fast corner as
+#                     sign-off times them, and hold read up to 2 ps better.
+#   FLOW_HOLD_MARGIN  the hold margin of those sessions, in ps
+#   FLOW_SLEW_MARGIN  the slew margin of the func session's repair_design, in
+#                     percent of the limit, for the ECO's own route, which
+#                     lengthens a few unchanged nets beside the edits
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set hold_corner [setting FLOW_HOLD_CORNER ""]
+if {$hold_corner eq ""} {
+  set stages {func {detail_route eco_func} shift {eco_func eco}}
+} else {
+  set stages {func {detail_route eco_func} hold {eco_func eco_hold} shift {eco_hold eco}}
+}
+lassign [dict get $stages $mode] input output
 read_db $flow_dir/$input.odb
-source flow/libraries.tcl
+set one_corner [expr {$hold_corner ne "" && $mode ne "func"}]
+if {$one_corner} {
+  source flow/corner_libraries.tcl
+  read_corner_libraries $hold_corner $flow_dir/libraries
+} else {
+  source flow/libraries.tcl
+}
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 set block [ord::get_db_block]
@@ -11,12 +39,21 @@ set block [ord::get_db_block]
 # Each mode is repaired once more on the routed design with extracted
 # parasitics, in a session of its own. Extraction drops the router's patches
 # from the wires, so it runs in a session before this one (flow/spef.tcl),
-# and its parasitics are read here for each corner.
+# and its parasitics are read here for each corner. A session of one corner
+# reads the constraints that sign-off reads for its mode.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-read_spef -corner slow $flow_dir/$input.spef
-read_spef -corner fast $flow_dir/$input.spef
+if {$one_corner} {
+  foreach sdc [dict get {hold {func func_scan func_reset_outputs} shift {shift}} $mode] {
+    read_sdc constraints/$sdc.sdc
+  }
+  set_propagated_clock [all_clocks]
+  read_spef $flow_dir/$input.spef
+} else {
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $flow_dir/$input.spef
+  read_spef -corner fast $flow_dir/$input.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
@@ -69,10 +106,20 @@ if {$mode eq "func"} {
     }
   }
   puts "eco: ports buffered: $buffered"
-  repair_design
+  set slew_margin [setting FLOW_SLEW_MARGIN ""]
+  if {$slew_margin eq ""} {
+    repair_design
+  } else {
+    repair_design -slew_margin $slew_margin
+  }
   repair_timing -setup -setup_margin 10
 }
-repair_timing -hold -hold_margin 5
+if {$hold_corner eq ""} {
+  repair_timing -hold -hold_margin 5
+} elseif {$one_corner} {
+  repair_timing -hold -hold_margin [setting FLOW_HOLD_MARGIN 5]
+  report_worst_slack -min
+}
 
 # legalize the new and resized cells alone
 set held {}

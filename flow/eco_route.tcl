@@ -11,7 +11,7 @@
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 if {[info exists ::env(ECO_RETRY)]} {
   set mode $::env(ECO_MODE)
-  set output [dict get {func eco_func shift eco slew clock_slew} $mode]
+  set output [dict get {func eco_func hold eco_hold shift eco slew clock_slew} $mode]
   read_db $flow_dir/${output}_placed.odb
   set block [ord::get_db_block]
   set file [open $flow_dir/${output}_cleared.txt]

@@ -263,8 +263,15 @@ foreach pass {first second} {
   place_sram [lindex $weight_banks 1] $weight_x [expr {$core_height - $bank_height - $north_edge_offset}] R180
   set lower [expr {$core_height / 2 - $bank_height - $stack_gap / 2}]
   set upper [expr {$core_height / 2 + $stack_gap / 2}]
-  place_sram [lindex $fft_banks 0] $fft_x $lower MY
-  place_sram [lindex $fft_banks 1] $fft_x $upper R180
+  # FLOORPLAN_FFT_FACING west (the derivative) turns banks 0 and 1 to face
+  # west as banks 2 and 3 do. The engine's permute registers take the read
+  # data of all four banks and also the load register's word, whose 128 bits
+  # come from the buffer rows to the west; the placer puts them beside the
+  # load register, west of banks 0 and 1, and all four banks' read data leave
+  # westwards.
+  set west [expr {[info exists ::env(FLOORPLAN_FFT_FACING)] && $::env(FLOORPLAN_FFT_FACING) eq "west"}]
+  place_sram [lindex $fft_banks 0] $fft_x $lower [expr {$west ? "R0" : "MY"}]
+  place_sram [lindex $fft_banks 1] $fft_x $upper [expr {$west ? "MX" : "R180"}]
   place_sram [lindex $fft_banks 2] [expr {$weight_x - $sram_width}] $lower R0
   place_sram [lindex $fft_banks 3] [expr {$weight_x - $sram_width}] $upper MX
 

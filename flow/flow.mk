@@ -5,7 +5,7 @@ STREAMS ?= 3
 flow_build ?= build/flow
 flow_threads ?= 8
 export FLOW_DIR = $(flow_build)
-flow_floorplan_settings := $(strip $(FLOORPLAN_CELL_AREA) $(FLOORPLAN_ENGINE_GAP) $(FLOORPLAN_BUFFER_ORDER))
+flow_floorplan_settings := $(strip $(FLOORPLAN_CELL_AREA) $(FLOORPLAN_ENGINE_GAP) $(FLOORPLAN_BUFFER_ORDER) $(FLOORPLAN_FFT_FACING))
 flow_openroad := openroad -no_init -exit -threads $(flow_threads)
 
 flow_sources := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -139,7 +139,10 @@ $(flow_build)/detail_route.odb: $(flow_build)/detail_route.key
 	$(flow_openroad) -log $(flow_build)/detail_route.log flow/detail_route.tcl
 
 # repair on the routed design with extracted parasitics, one mode a session
-flow_eco := flow/eco.tcl flow/eco_route.tcl flow/spef.tcl flow/extraction.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc $(flow_views)
+flow_eco := flow/eco.tcl flow/eco_route.tcl flow/spef.tcl flow/extraction.tcl flow/libraries.tcl flow/corner_libraries.tcl \
+  constraints/func.sdc constraints/func_scan.sdc constraints/func_reset_outputs.sdc constraints/shift.sdc $(flow_views)
+# the derivative's settings of the ECO (flow/eco.tcl), empty in release 1.x
+flow_eco_settings := $(strip $(FLOW_HOLD_CORNER) $(FLOW_HOLD_MARGIN) $(FLOW_SLEW_MARGIN))
 # The ECO routes in the session that edits. Where the router stops on a pin
 # with no access point (status 3), a session of its own routes again, three
 # times at most.
@@ -149,15 +152,24 @@ flow_eco_run = ECO_MODE=$(1) $(flow_openroad) -log $(flow_build)/eco_$(1).log $(
     ECO_MODE=$(1) ECO_RETRY=$$retry $(flow_openroad) -log $(flow_build)/eco_$(1)_retry$$retry.log flow/eco_route.tcl; status=$$?; \
   done; \
   exit $$status
-$(eval $(call flow_key,eco_func,$(flow_build)/detail_route.odb $(flow_eco)))
-$(eval $(call flow_key,eco,$(flow_build)/eco_func.odb $(flow_eco)))
+$(eval $(call flow_key,eco_func,$(flow_build)/detail_route.odb $(flow_eco),$(flow_eco_settings)))
 
 $(flow_build)/eco_func.odb: $(flow_build)/eco_func.key
 	SPEF_STAGE=detail_route $(flow_openroad) -log $(flow_build)/detail_route_spef.log flow/spef.tcl
 	$(call flow_eco_run,func)
 
-$(flow_build)/eco.odb: $(flow_build)/eco.key
+# With FLOW_HOLD_CORNER, func's hold has a session of its own at that corner
+# (eco_hold) between the func and the shift session.
+flow_eco_shift_input := $(if $(FLOW_HOLD_CORNER),eco_hold,eco_func)
+$(eval $(call flow_key,eco_hold,$(flow_build)/eco_func.odb $(flow_eco),$(flow_eco_settings)))
+$(eval $(call flow_key,eco,$(flow_build)/$(flow_eco_shift_input).odb $(flow_eco),$(flow_eco_settings)))
+
+$(flow_build)/eco_hold.odb: $(flow_build)/eco_hold.key
 	SPEF_STAGE=eco_func $(flow_openroad) -log $(flow_build)/eco_func_spef.log flow/spef.tcl
+	$(call flow_eco_run,hold)
+
+$(flow_build)/eco.odb: $(flow_build)/eco.key
+	SPEF_STAGE=$(flow_eco_shift_input) $(flow_openroad) -log $(flow_build)/$(flow_eco_shift_input)_spef.log flow/spef.tcl
 	$(call flow_eco_run,shift)
 
 # clock pins over the typical corner's slew bound get a buffer of their own

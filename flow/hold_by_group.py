@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Hold slack by endpoint group, mode and corner, from sign-off's timing facts.
 
-    hold_by_group.py BEFORE_TIMING AFTER_TIMING [--bound-ps 6] [--labels BEFORE AFTER]
+    hold_by_group.py TIMING [TIMING ...] [--bound-ps 6] [--labels LABEL ...]
 
 Each argument is a sign-off run's timing folder (build/signoff/NAME/timing),
 which holds MODE/CORNER/sta.tsv. The script prints, as an RST table, for
 each mode at SS and FF and each group of endpoints (input ports, output
 ports, internal data, scan inputs, macro inputs), the worst hold slack and
-the number of endpoints under the bound, before and after, and the worst
-setup slack of each mode and corner. It fails on a missing or unread file.
+the number of endpoints under the bound, a column for each run, and the
+worst setup slack of each mode and corner. It fails on a missing or unread
+file.
 """
 import argparse
 import os
@@ -66,23 +67,23 @@ def cell(slacks, bound):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("before")
-    parser.add_argument("after")
+    parser.add_argument("runs", nargs="+", metavar="timing")
     parser.add_argument("--bound-ps", type=float, default=6.0)
-    parser.add_argument("--labels", nargs=2, default=["before", "after"], help="the two runs' column headings")
+    parser.add_argument("--labels", nargs="+", help="the runs' column headings")
     args = parser.parse_args()
+    labels = args.labels or ([args.runs[0]] if len(args.runs) == 1 else ["before", "after"])
+    if len(labels) != len(args.runs):
+        sys.exit(f"hold_by_group: {len(args.runs)} runs and {len(labels)} labels")
 
-    header = ["mode", "corner", "endpoints", *args.labels]
+    header = ["mode", "corner", "endpoints", *labels]
     lines = []
     for mode in MODES:
         for corner in CORNERS:
-            before, before_worst = read_facts(os.path.join(args.before, mode, corner, "sta.tsv"))
-            after, after_worst = read_facts(os.path.join(args.after, mode, corner, "sta.tsv"))
+            facts = [read_facts(os.path.join(run, mode, corner, "sta.tsv")) for run in args.runs]
             for group in GROUPS:
-                lines.append([mode, corner, group.replace("_", " "), cell(before[group], args.bound_ps),
-                              cell(after[group], args.bound_ps)])
-            lines.append([mode, corner, "worst hold", f"{before_worst['min']:+.2f}", f"{after_worst['min']:+.2f}"])
-            lines.append([mode, corner, "worst setup", f"{before_worst['max']:+.2f}", f"{after_worst['max']:+.2f}"])
+                lines.append([mode, corner, group.replace("_", " "), *[cell(groups[group], args.bound_ps) for groups, _ in facts]])
+            lines.append([mode, corner, "worst hold", *[f"{worst['min']:+.2f}" for _, worst in facts]])
+            lines.append([mode, corner, "worst setup", *[f"{worst['max']:+.2f}" for _, worst in facts]])
     widths = [max(len(row[i]) for row in [header] + lines) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print(f"Hold slack in ps by endpoint group, worst (endpoints under {args.bound_ps:g} ps)")

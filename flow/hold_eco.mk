@@ -22,7 +22,7 @@ endef
 # on a layout and its parasitics (flow/hold_eco_slack.tcl); arguments:
 # folder, mode, corner, database, parasitics
 define eco_table
-$(eval $(call eco_key,$(1)_$(2)_$(3),$(4) $(5) flow/hold_eco_slack.tcl $(eco_libraries) $(eco_constraints)))
+$(eval $(call eco_key,$(1)_$(2)_$(3),$(4) $(5) flow/hold_eco_slack.tcl flow/corner_libraries.tcl $(eco_libraries) $(eco_constraints)))
 
 $(eco_build)/$(1)/$(2)_$(3).tsv: $(eco_build)/$(1)_$(2)_$(3).key
 	@mkdir -p $(eco_build)/$(1)

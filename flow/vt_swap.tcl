@@ -82,7 +82,16 @@ foreach inst $drivers {
   swap $inst SL "slew"
 }
 
-report_check_types -max_slew -violators
+# The stage ends in an error, before its database is written, if any pin is
+# left over the slew or capacitance limit.
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set text [utl::redirectStringEnd]
+puts $text
+set over [lmap {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {set name}]
+if {[llength $over]} {
+  error "vt_swap $mode: [llength $over] pins left over the slew or capacitance limit: $over"
+}
 report_worst_slack -min
 report_worst_slack -max
 foreach pin $checked {

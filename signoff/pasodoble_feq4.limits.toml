@@ -93,5 +93,8 @@ max = 6720
 figure = "bench_latency_cycles"
 max = 3800
 
-# four-stream derivative: its outline (1.6:1 at 52%) is added as a goal on
-# die_area_um2 when it is fixed at the derivative's first full pass
+# outline fixed at the four-stream derivative's first full pass: core
+# 322.272 x 201.420 um (1.6:1 at 52%), die 326.592 x 205.792 um
+[[goal]]
+figure = "die_area_um2"
+max = 67215
