@@ -1,9 +1,11 @@
-lassign $argv mode from to
+lassign $argv mode from to top
+source flow/final_paths.tcl
+set cell [final_path HANDOFF_NAME pasodoble_feq]
 file mkdir $to
-foreach name {pasodoble_feq.lef pasodoble_feq_keepout.txt pasodoble_feq_keepout.tcl} {
+foreach name [list $cell.lef ${cell}_keepout.txt ${cell}_keepout.tcl] {
   file copy -force $from/$name $to/$name
 }
-set file [open $to/pasodoble_feq.lef]
+set file [open $to/$cell.lef]
 set lines [split [read $file] \n]
 close $file
 
@@ -25,10 +27,17 @@ switch $mode {
     regexp {RECT (\S+) (\S+) (\S+) (\S+) ;} [lindex $lines $at+1] -> x0 y0 x1 y1
     lset lines $at+1 [format "      RECT %s %s %.3f %s ;" $x0 $y0 [expr {$x1 - 1.0}] $y1]
   }
+  name {
+    # the macro under the database's top name, as written before the rename
+    if {$top eq "" || $top eq $cell} {
+      error "the name spoil needs a top name other than $cell"
+    }
+    set lines [lmap line $lines {regsub "^(MACRO|  FOREIGN|END) $cell\\M" $line "\\1 $top"}]
+  }
   default {
-    error "unknown spoil $mode, the modes are order and keepout"
+    error "unknown spoil $mode, the modes are order, keepout and name"
   }
 }
-set file [open $to/pasodoble_feq.lef w]
+set file [open $to/$cell.lef w]
 puts -nonewline $file [join $lines \n]
 close $file

@@ -7,6 +7,8 @@ proc judge {item passed detail} {
   }
 }
 
+source flow/final_paths.tcl
+set cell [final_path HANDOFF_NAME pasodoble_feq]
 set folder $::env(ABSTRACT_DIR)
 set db [odb::dbDatabase_create]
 odb::read_db $db $::env(FINAL_ODB)
@@ -22,8 +24,12 @@ proc microns {value} {
   return [format %.3f [expr {double($value) / $::dbu}]]
 }
 
-# abstract as written: pins with their use and shapes, and obstructions
-set file [open $folder/pasodoble_feq.lef]
+# abstract as written: its cell name, pins with their use and shapes, and
+# obstructions
+set file [open $folder/$cell.lef]
+set macros {}
+set foreigns {}
+set ends {}
 set size {}
 set pins {}
 set pin_shapes {}
@@ -51,11 +57,21 @@ foreach line [split [read $file] \n] {
       obs {lappend obstructions [list $layer {*}$box]}
       default {error "a RECT outside a pin or OBS: $line"}
     }
+  } elseif {[regexp {^MACRO (\S+)$} $line -> macro]} {
+    lappend macros $macro
+  } elseif {[regexp {^  FOREIGN (\S+) } $line -> foreign]} {
+    lappend foreigns $foreign
+  } elseif {[regexp {^END (\S+)$} $line -> ended]} {
+    lappend ends $ended
   } elseif {[regexp {^\s*(RECT|POLYGON)} $line]} {
     error "unread shape: $line"
   }
 }
 close $file
+
+# cell name, which the chip's GDS, netlist and Liberty views share
+judge name [expr {$macros eq [list $cell] && $foreigns eq [list $cell] && $cell in $ends}] \
+  "macro [join $macros], foreign [join $foreigns], expected $cell (database top [$block getName])"
 
 # size
 set die [$block getDieArea]
@@ -218,7 +234,7 @@ if {$ring_y1 > [$die yMax]} {
   lappend outside [list [expr {max($ring_x0, [$die xMin])}] [$die yMax] [expr {min($ring_x1, [$die xMax])}] $ring_y1]
 }
 set text_parts {}
-set file [open $folder/pasodoble_feq_keepout.txt]
+set file [open $folder/${cell}_keepout.txt]
 foreach line [split [read $file] \n] {
   if {[regexp {^outside \S+ (.*)$} $line -> values]} {
     lappend text_parts [lmap value $values {units $value}]
@@ -227,12 +243,12 @@ foreach line [split [read $file] \n] {
 close $file
 set script_parts {}
 set script_layers {}
-set file [open $folder/pasodoble_feq_keepout.tcl]
+set file [open $folder/${cell}_keepout.tcl]
 foreach line [split [read $file] \n] {
-  if {[regexp {^set pasodoble_feq_keepout_parts \{(.*)\}$} $line -> values]} {
+  if {[regexp "^set ${cell}_keepout_parts \\{(.*)\\}$" $line -> values]} {
     set script_parts [lmap part $values {lmap value $part {units $value}}]
   }
-  regexp {^set pasodoble_feq_keepout_layers \{(.*)\}$} $line -> script_layers
+  regexp "^set ${cell}_keepout_layers \\{(.*)\\}$" $line -> script_layers
 }
 close $file
 set signal_layers [lmap level {1 2 3 4 5 6 7} {[$tech findRoutingLayer $level] getName}]

@@ -4,6 +4,9 @@ handoff_openroad := openroad -no_init -exit -threads $(handoff_threads)
 handoff_final := $(final_build)/final.odb
 handoff_corners := ss tt ff
 
+# the database's own top module, which every view renames to handoff_name
+handoff_top := pasodoble_feq
+
 # Keyed on the content of the inputs, as the flow's stages are. The finished
 # database is read as it stands and is not a prerequisite, so that the
 # hand-off never starts the flow again; make gds builds it.
@@ -15,21 +18,21 @@ $(handoff_build)/$(1).key: $(filter-out $(final_build)/%,$(2)) flow-force
 endef
 
 # routed and filled layout
-$(eval $(call handoff_key,gds,$(final_build)/final.gds))
+$(eval $(call handoff_key,gds,$(final_build)/final.gds flow/handoff_gds.py,$(handoff_name)))
 
-$(handoff_build)/pasodoble_feq.gds: $(handoff_build)/gds.key
-	cp $(final_build)/final.gds $@
+$(handoff_build)/$(handoff_name).gds: $(handoff_build)/gds.key
+	$(python) flow/handoff_gds.py $(final_build)/final.gds $(handoff_name) $@
 
 # scan netlist and the chains as the tester shifts them
-$(eval $(call handoff_key,chains,$(handoff_final) flow/handoff_chains.tcl flow/final_paths.tcl))
+$(eval $(call handoff_key,chains,$(handoff_final) flow/handoff_chains.tcl flow/final_paths.tcl,$(handoff_name)))
 
-$(handoff_build)/pasodoble_feq.v $(handoff_build)/pasodoble_feq.chains &: $(handoff_build)/chains.key
+$(handoff_build)/$(handoff_name).v $(handoff_build)/$(handoff_name).chains &: $(handoff_build)/chains.key
 	$(handoff_openroad) -log $(handoff_build)/chains.log flow/handoff_chains.tcl
 
 # abstract with the PHY keep-out, and the part of the keep-out past the die
-handoff_abstract := $(addprefix $(handoff_build)/,pasodoble_feq.lef pasodoble_feq_keepout.txt pasodoble_feq_keepout.tcl)
+handoff_abstract := $(addprefix $(handoff_build)/$(handoff_name),.lef _keepout.txt _keepout.tcl)
 
-$(eval $(call handoff_key,abstract,$(handoff_final) flow/handoff_abstract.tcl flow/final_paths.tcl))
+$(eval $(call handoff_key,abstract,$(handoff_final) flow/handoff_abstract.tcl flow/final_paths.tcl,$(handoff_name)))
 
 $(handoff_abstract) &: $(handoff_build)/abstract.key
 	$(handoff_openroad) -log $(handoff_build)/abstract.log flow/handoff_abstract.tcl
@@ -51,15 +54,15 @@ handoff_model_inputs := $(handoff_final) $(final_build)/final.spef $(handoff_bui
 
 define handoff_model
 $(eval $(call handoff_key,transitions_$(1),$(handoff_final) $(final_build)/final.spef constraints/func.sdc \
-  flow/handoff_transitions.tcl flow/handoff_libraries.tcl flow/final_paths.tcl views/rflink_phy_$(1).lib))
+  flow/handoff_transitions.tcl flow/handoff_libraries.tcl flow/final_paths.tcl views/rflink_phy_$(1).lib,$(handoff_name)))
 
-$(handoff_build)/pasodoble_feq_$(1)_transitions.sdc: $(handoff_build)/transitions_$(1).key
+$(handoff_build)/$(handoff_name)_$(1)_transitions.sdc: $(handoff_build)/transitions_$(1).key
 	MODEL_CORNER=$(1) $(handoff_openroad) -log $(handoff_build)/transitions_$(1).log flow/handoff_transitions.tcl
 
 $(eval $(call handoff_key,model_$(1),$(handoff_model_inputs) views/rflink_phy_$(1).lib \
-  $(handoff_build)/pasodoble_feq_$(1)_transitions.sdc))
+  $(handoff_build)/$(handoff_name)_$(1)_transitions.sdc,$(handoff_name)))
 
-$(handoff_build)/pasodoble_feq_$(1).lib: $(handoff_build)/model_$(1).key
+$(handoff_build)/$(handoff_name)_$(1).lib: $(handoff_build)/model_$(1).key
 	MODEL_CORNER=$(1) MODEL_PATHS=late $(handoff_openroad) -log $(handoff_build)/model_$(1).log flow/handoff_model.tcl
 
 $(eval $(call handoff_key,early_libraries_$(1),flow/handoff_early_libraries.tcl flow/handoff_libraries.tcl))
@@ -69,20 +72,21 @@ $(handoff_build)/early_libraries_$(1)/libraries.tcl: $(handoff_build)/early_libr
 	tclsh flow/handoff_early_libraries.tcl $(1) $(handoff_build)/early_libraries_$(1)
 
 $(eval $(call handoff_key,model_$(1)_early,$(handoff_model_inputs) views/rflink_phy_$(1).lib \
-  $(handoff_build)/pasodoble_feq_$(1)_transitions.sdc flow/handoff_early_libraries.tcl $(handoff_build)/pasodoble_feq_$(1).lib))
+  $(handoff_build)/$(handoff_name)_$(1)_transitions.sdc flow/handoff_early_libraries.tcl $(handoff_build)/$(handoff_name)_$(1).lib,$(handoff_name)))
 
-$(handoff_build)/pasodoble_feq_$(1)_early.lib: $(handoff_build)/model_$(1)_early.key $(handoff_build)/early_libraries_$(1)/libraries.tcl \
-  $(handoff_build)/pasodoble_feq_$(1).lib
+$(handoff_build)/$(handoff_name)_$(1)_early.lib: $(handoff_build)/model_$(1)_early.key $(handoff_build)/early_libraries_$(1)/libraries.tcl \
+  $(handoff_build)/$(handoff_name)_$(1).lib
 	MODEL_CORNER=$(1) MODEL_PATHS=early $(handoff_openroad) -log $(handoff_build)/model_$(1)_early.log flow/handoff_model.tcl
 endef
 $(foreach corner,$(handoff_corners),$(eval $(call handoff_model,$(corner))))
 
 # The kit has one set of extraction rules, so the slow and the fast corner
-# share the final extraction.
-$(eval $(call handoff_key,spef,$(final_build)/final.spef))
+# share the final extraction. The design name is the one line changed.
+$(eval $(call handoff_key,spef,$(final_build)/final.spef,$(handoff_name)))
 
-$(handoff_build)/pasodoble_feq_slow.spef $(handoff_build)/pasodoble_feq_fast.spef: $(handoff_build)/spef.key
-	cp $(final_build)/final.spef $@
+$(handoff_build)/$(handoff_name)_slow.spef $(handoff_build)/$(handoff_name)_fast.spef: $(handoff_build)/spef.key
+	sed '0,/^\*DESIGN /s/^\*DESIGN .*/*DESIGN "$(handoff_name)"/' $(final_build)/final.spef > $@
+	grep -m1 -q '^\*DESIGN "$(handoff_name)"$$' $@ || { rm $@; echo "$(final_build)/final.spef has no design line"; exit 1; }
 
 # constraints by mode, and the PHY's views
 $(handoff_build)/constraints/%.sdc: constraints/%.sdc
@@ -97,9 +101,8 @@ $(handoff_build)/rflink_phy/rflink_phy.sv: tb/rflink_phy.sv
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-handoff_files := $(handoff_build)/pasodoble_feq.gds $(handoff_build)/pasodoble_feq.v $(handoff_build)/pasodoble_feq.chains \
-  $(handoff_abstract) $(foreach corner,$(handoff_corners),$(handoff_build)/pasodoble_feq_$(corner).lib $(handoff_build)/pasodoble_feq_$(corner)_early.lib) \
-  $(handoff_build)/pasodoble_feq_slow.spef $(handoff_build)/pasodoble_feq_fast.spef \
+handoff_files := $(addprefix $(handoff_build)/$(handoff_name),.gds .v .chains _slow.spef _fast.spef) $(handoff_abstract) \
+  $(foreach corner,$(handoff_corners),$(handoff_build)/$(handoff_name)_$(corner).lib $(handoff_build)/$(handoff_name)_$(corner)_early.lib) \
   $(patsubst constraints/%,$(handoff_build)/constraints/%,$(wildcard constraints/*.sdc)) \
   $(patsubst views/%,$(handoff_build)/rflink_phy/%,$(flow_views) views/rflink_phy_tt.lib) $(handoff_build)/rflink_phy/rflink_phy.sv
 
@@ -113,13 +116,16 @@ phy-views: views/gen_phy_views.py
 	$(python) views/gen_phy_views.py $(phy_views_build)
 
 # abstract against the final database, and the same check failing on a copy
-# with two east pins swapped and on one with the M5 keep-out shrunk
+# with two east pins swapped, on one with the M5 keep-out shrunk and, where
+# the views are renamed, on one whose macro keeps the database's top name
+abstract_spoils := order keepout $(if $(filter-out $(handoff_top),$(handoff_name)),name)
+
 abstract-check: $(handoff_abstract)
 	ABSTRACT_DIR=$(handoff_build) FINAL_ODB=$(handoff_final) $(handoff_openroad) flow/check_abstract.tcl
 
 abstract-check-fails: $(handoff_abstract)
-	for spoil in order keepout; do \
-	  tclsh flow/abstract_spoil.tcl $$spoil $(handoff_build) $(handoff_build)/spoiled_$$spoil || exit 1; \
+	for spoil in $(abstract_spoils); do \
+	  tclsh flow/abstract_spoil.tcl $$spoil $(handoff_build) $(handoff_build)/spoiled_$$spoil $(handoff_top) || exit 1; \
 	  ABSTRACT_DIR=$(handoff_build)/spoiled_$$spoil FINAL_ODB=$(handoff_final) \
 	    $(handoff_openroad) flow/check_abstract.tcl > $(handoff_build)/spoiled_$$spoil/check.log 2>&1; \
 	  grep -E '^(FAIL|check_abstract)' $(handoff_build)/spoiled_$$spoil/check.log; \
@@ -143,10 +149,10 @@ $(timing_check_build)/flat_$(1).txt: $(handoff_build)/timing_flat_$(1).key
 endef
 $(foreach corner,$(timing_check_corners),$(eval $(call timing_flat,$(corner))))
 
-timing_check_models = MODEL_LIB=$(handoff_build)/pasodoble_feq_$(1).lib EARLY_MODEL_LIB=$(handoff_build)/pasodoble_feq_$(1)_early.lib
+timing_check_models = MODEL_LIB=$(handoff_build)/$(handoff_name)_$(1).lib EARLY_MODEL_LIB=$(handoff_build)/$(handoff_name)_$(1)_early.lib
 
 timing-model-check: $(foreach corner,$(timing_check_corners),$(timing_check_build)/flat_$(corner).txt \
-  $(handoff_build)/pasodoble_feq_$(corner).lib $(handoff_build)/pasodoble_feq_$(corner)_early.lib)
+  $(handoff_build)/$(handoff_name)_$(corner).lib $(handoff_build)/$(handoff_name)_$(corner)_early.lib)
 	status=0; \
 	for corner in $(timing_check_corners); do \
 	  $(call timing_check,model,$$corner,$$corner) $(call timing_check_models,$${corner}) \
@@ -156,7 +162,7 @@ timing-model-check: $(foreach corner,$(timing_check_corners),$(timing_check_buil
 	done; \
 	exit $$status
 
-timing-model-check-fails: $(timing_check_build)/flat_ff.txt $(handoff_build)/pasodoble_feq_ss.lib $(handoff_build)/pasodoble_feq_ss_early.lib
+timing-model-check-fails: $(timing_check_build)/flat_ff.txt $(handoff_build)/$(handoff_name)_ss.lib $(handoff_build)/$(handoff_name)_ss_early.lib
 	$(call timing_check,model,ss,ff) $(call timing_check_models,ss) \
 	  sta -no_init -exit -threads $(handoff_threads) flow/timing_model_check.tcl > $(timing_check_build)/model_ss_against_ff.log 2>&1; \
 	sed -n '/^timing_model_check:/,$$p' $(timing_check_build)/model_ss_against_ff.log; \

@@ -1,4 +1,5 @@
 source flow/final_paths.tcl
+set name [final_path HANDOFF_NAME pasodoble_feq]
 read_db $final_dir/final.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -53,7 +54,17 @@ set at [lsearch -exact $lines "  OBS"]
 if {$at < 0} {
   error "write_abstract_lef wrote no OBS section"
 }
-set lef [open $handoff/pasodoble_feq.lef w]
+
+# the macro takes the hand-off's cell name
+set top [$block getName]
+foreach pattern [list "MACRO $top" "  FOREIGN $top *" "END $top"] {
+  set index [lsearch -all -glob $lines $pattern]
+  if {[llength $index] != 1} {
+    error "write_abstract_lef wrote [llength $index] lines of the form $pattern"
+  }
+  lset lines $index [regsub $top [lindex $lines $index] $name]
+}
+set lef [open $handoff/$name.lef w]
 puts $lef "# written by flow/handoff_abstract.tcl from $final_dir/final.odb"
 puts -nonewline $lef [join [linsert $lines [expr {$at + 1}] {*}$keepout] \n]
 close $lef
@@ -74,7 +85,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # coordinates for the chip, in um in the block's own frame
-set text [open $handoff/pasodoble_feq_keepout.txt w]
+set text [open $handoff/${name}_keepout.txt w]
 puts $text "# written by flow/handoff_abstract.tcl from $final_dir/final.odb"
 puts $text "die [join [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {microns $value}]]"
 puts $text "phy [join [lmap value [list [$phy_box xMin] [$phy_box yMin] [$phy_box xMax] [$phy_box yMax]] {microns $value}]]"
@@ -90,12 +101,14 @@ close $text
 # The chip's floorplan sources this file and calls the procedure with the
 # block's instance. It adds the outside parts as a placement blockage and as
 # obstructions on every signal layer, with the M4 corridor left for the lanes.
-set script [open $handoff/pasodoble_feq_keepout.tcl w]
+# Its variables and procedures carry the cell name, so that a chip can
+# source the files of both variants.
+set script [open $handoff/${name}_keepout.tcl w]
 puts $script "# written by flow/handoff_abstract.tcl from $final_dir/final.odb"
-puts $script "set pasodoble_feq_keepout_parts {[lmap part $outside {lmap value [lrange $part 1 end] {microns $value}}]}"
-puts $script "set pasodoble_feq_keepout_lanes {[microns $lane_y0] [microns $lane_y1]}"
-puts $script "set pasodoble_feq_keepout_layers {$signal_layers}"
-puts $script {
+puts $script "set ${name}_keepout_parts {[lmap part $outside {lmap value [lrange $part 1 end] {microns $value}}]}"
+puts $script "set ${name}_keepout_lanes {[microns $lane_y0] [microns $lane_y1]}"
+puts $script "set ${name}_keepout_layers {$signal_layers}"
+puts $script [string map [list pasodoble_feq $name] {
 # a box of the block's frame in the chip, from the instance's orientation
 # and the lower left corner of its outline
 proc pasodoble_feq_place {instance box} {
@@ -146,6 +159,6 @@ proc pasodoble_feq_keepout {instance_name} {
       }
     }
   }
-}}
+}}]
 close $script
 puts "abstract: keep-out [join [lmap value $inside {microns $value}]] on $signal_layers, [llength $outside] parts outside the die"

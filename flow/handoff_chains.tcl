@@ -1,8 +1,22 @@
 source flow/final_paths.tcl
+set name [final_path HANDOFF_NAME pasodoble_feq]
 read_db $final_dir/final.odb
 set block [ord::get_db_block]
 
-write_verilog $handoff/pasodoble_feq.v
+# the netlist's top module takes the hand-off's cell name
+write_verilog $handoff/$name.v
+set file [open $handoff/$name.v]
+fconfigure $file -translation binary
+set netlist [read $file]
+close $file
+set head "module [$block getName] ("
+if {[string first $head $netlist] != 0} {
+  error "$handoff/$name.v does not begin with $head"
+}
+set file [open $handoff/$name.v w]
+fconfigure $file -translation binary
+puts -nonewline $file "module $name ([string range $netlist [string length $head] end]"
+close $file
 
 # the next scan element on a net: a scan flop's SI, a lockup latch's D or a
 # scan output port, found through any buffers and inverters that repair put
@@ -49,8 +63,8 @@ proc output_net {inst pin} {
 # scan_in changes after a rising edge, a rising flop takes its bit at the
 # next even count and a falling flop at the next odd one, and a lockup latch
 # passes its bit in the low phase without a cycle of its own.
-set chains [open $handoff/pasodoble_feq.chains w]
-set listed [open $handoff/pasodoble_feq_chain_flops.txt w]
+set chains [open $handoff/$name.chains w]
+set listed [open $handoff/${name}_chain_flops.txt w]
 puts $chains [format "%-5s %-11s %-12s %6s %6s %7s %7s %8s %s" chain scan_in scan_out flops cycles rising falling scan_out lockup]
 puts $listed [format "%-5s %8s %-7s %-8s %s" chain position edge polarity flop]
 set scan_ins [lsort -dictionary [lmap bterm [$block getBTerms] {

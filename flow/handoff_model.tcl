@@ -21,14 +21,15 @@ read_spef $final_dir/final.spef
 set ::clock_tree_built 1
 read_sdc $handoff/func_model.sdc
 source constraints/func_reset_outputs.sdc
-set name pasodoble_feq_[string tolower $corner]
+set cell [final_path HANDOFF_NAME pasodoble_feq]
+set name ${cell}_[string tolower $corner]
 read_sdc $handoff/${name}_transitions.sdc
 set library $name
 if {$paths eq "early"} {
   set library ${name}_early
 }
 
-write_timing_model -library_name $library -cell_name pasodoble_feq $handoff/$library.lib.tmp
+write_timing_model -library_name $library -cell_name $cell $handoff/$library.lib.tmp
 set file [open $handoff/$library.lib.tmp]
 set body [read $file]
 close $file

@@ -10,7 +10,7 @@ unset_timing_derate
 # The model's arcs and constraints take one input transition a pin. They are
 # written at the transition that func.sdc's driving cell gives at each input,
 # so that a chip driving the pins the same way times them as flat timing does.
-set name pasodoble_feq_[string tolower $corner]
+set name [final_path HANDOFF_NAME pasodoble_feq]_[string tolower $corner]
 set out [open $handoff/${name}_transitions.sdc w]
 puts $out "# written by flow/handoff_transitions.tcl: the input transitions of the $name model"
 puts $out "set_units -time ps"

@@ -3,6 +3,8 @@ set corner $::env(CHECK_CORNER)
 set work $::env(CHECK_DIR)
 set figures $::env(FLAT_FIGURES)
 source flow/handoff_libraries.tcl
+source flow/final_paths.tcl
+set cell_name [final_path HANDOFF_NAME pasodoble_feq]
 
 # port groups by interface, each with its direction, clock and the budgets
 # of func.sdc in ps
@@ -33,7 +35,6 @@ proc worst_slack {direction budgets check} {
 # beside them. The budgets count from a register near the mean clock
 # arrival, whose early and late arrival the model side adds to the budgets.
 if {$side eq "flat"} {
-  source flow/final_paths.tcl
   read_db $final_dir/final.odb
   read_spef $final_dir/final.spef
   set ::clock_tree_built 1
@@ -76,7 +77,11 @@ set model $::env(MODEL_LIB)
 set early_model $::env(EARLY_MODEL_LIB)
 read_liberty -max $model
 read_liberty -min $early_model
-set cell [lindex [get_lib_cells */pasodoble_feq] 0]
+set cell [lindex [get_lib_cells -quiet */$cell_name] 0]
+if {$cell eq ""} {
+  puts "timing_model_check: FAIL, [file tail $model] has no cell $cell_name"
+  exit 1
+}
 set widths {}
 set directions {}
 foreach pin [get_lib_pins -of_objects $cell] {
@@ -87,24 +92,24 @@ foreach pin [get_lib_pins -of_objects $cell] {
   dict set widths $name [expr {max($bit, [expr {[dict exists $widths $name] ? [dict get $widths $name] : -1}])}]
 }
 set verilog [open $work/wrapper_$corner.v w]
-puts $verilog "module pasodoble_feq_wrapper ("
+puts $verilog "module ${cell_name}_wrapper ("
 puts $verilog "  [join [dict keys $directions] ",\n  "]"
 puts $verilog ");"
 dict for {name direction} $directions {
   set top [dict get $widths $name]
   puts $verilog "  $direction [expr {$top >= 0 ? "\[$top:0\] " : ""}]$name;"
 }
-puts $verilog "  pasodoble_feq u_block ("
+puts $verilog "  $cell_name u_block ("
 puts $verilog "    [join [lmap name [dict keys $directions] {format ".%s(%s)" $name $name}] ",\n    "]"
 puts $verilog "  );"
 puts $verilog "endmodule"
 close $verilog
 read_verilog $work/wrapper_$corner.v
-link_design pasodoble_feq_wrapper
+link_design ${cell_name}_wrapper
 
 # min analysis must see the early cell, or hold would be timed on late arcs
-set late_clock_pin [lindex [get_lib_pins [file rootname [file tail $model]]/pasodoble_feq/core_clk] 0]
-set early_clock_pin [lindex [get_lib_pins [file rootname [file tail $early_model]]/pasodoble_feq/core_clk] 0]
+set late_clock_pin [lindex [get_lib_pins [file rootname [file tail $model]]/$cell_name/core_clk] 0]
+set early_clock_pin [lindex [get_lib_pins [file rootname [file tail $early_model]]/$cell_name/core_clk] 0]
 set bound [$late_clock_pin capacitance [sta::cmd_scene] min]
 set early [$early_clock_pin capacitance [sta::cmd_scene] min]
 if {$bound != $early} {
@@ -153,6 +158,8 @@ foreach {group direction clock budgets} $groups {
 puts "timing_model_check: $corner models [file tail $model] (max) and [file tail $early_model] (min), written without on-chip variation"
 puts "timing_model_check: flat and model timed without derates, flat with func.sdc's derates shown for the margin"
 set failures 0
+set largest {0.00 none}
+set worst {}
 puts [format "%-11s %-5s %9s %9s %10s %9s %9s" group check flat model difference "flat OCV" "OCV loss"]
 foreach {group direction clock budgets} $groups {
   foreach check {max min} {
@@ -166,6 +173,15 @@ foreach {group direction clock budgets} $groups {
       if {abs($difference) > 5.0} {
         incr failures
       }
+      if {abs($difference) > abs([lindex $largest 0])} {
+        set largest [list $difference "$group [expr {$check eq "max" ? "setup" : "hold"}]"]
+      }
+      foreach {side slack} [list flat $flat_slack model $model_slack] {
+        set key [list $direction $check $side]
+        if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+          dict set worst $key $slack
+        }
+      }
     }
     set derated [dict get $flat derated $group $check]
     set loss [expr {$derated eq "none" || $flat_slack eq "none" ? "none" : [format %.2f [expr {$flat_slack - $derated}]]}]
@@ -173,8 +189,21 @@ foreach {group direction clock budgets} $groups {
       $flat_slack $model_slack $difference $derated $loss]
   }
 }
+
+# worst port path of each direction
+foreach direction {input output} {
+  foreach check {max min} {
+    if {![dict exists $worst [list $direction $check flat]]} {
+      continue
+    }
+    set flat_slack [dict get $worst [list $direction $check flat]]
+    set model_slack [dict get $worst [list $direction $check model]]
+    puts [format "timing_model_check: %s, worst %s %s slack flat %.2f ps, model %.2f ps, difference %+.2f ps" $corner $direction \
+      [expr {$check eq "max" ? "setup" : "hold"}] $flat_slack $model_slack [expr {$model_slack - $flat_slack}]]
+  }
+}
 if {$failures} {
-  puts "timing_model_check: FAIL at $corner, $failures slacks differ by more than 5 ps or are missing"
+  puts "timing_model_check: FAIL at $corner, $failures slacks differ by more than 5 ps or are missing, largest difference [lindex $largest 0] ps ([lindex $largest 1])"
   exit 1
 }
-puts "timing_model_check: PASS at $corner, every port group within 5 ps"
+puts "timing_model_check: PASS at $corner, every port group within 5 ps, largest difference [lindex $largest 0] ps ([lindex $largest 1])"
