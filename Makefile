@@ -46,6 +46,8 @@ export FLOORPLAN_FFT_FACING := west
 export FLOW_HOLD_CORNER := ff
 export FLOW_HOLD_MARGIN := 10
 export FLOW_SLEW_MARGIN := 10
+# the clock ports drive a buffer at their pins (flow/cts.tcl)
+export FLOW_CLOCK_PORT_BUFFERS := core_clk ring_clk
 flow_threads := 6
 else
 $(error release is 1.0, 1.1 or 2.0, not $(release))
@@ -153,11 +155,12 @@ signoff_steps := signoff-run check-model check-model-fails sram-model four-state
 ifeq ($(release),1.1)
 signoff_steps += hold-eco-check hold-eco-check-fails
 endif
-# The derivative's first full pass runs the steps that read its layout and
-# its sign-off run; its hand-off and timing models are not built yet.
+# The derivative runs the steps that read its layout, its sign-off run, and
+# its hand-off with the checks of its views.
 ifeq ($(release),2.0)
 signoff_steps := signoff-run final-floorplan-check floorplan-check-fails scan-shift scan-shift-fails \
-  phy-drop phy-drop-fails phy-interface phy-interface-fails worst-paths hold-table
+  phy-drop phy-drop-fails phy-interface phy-interface-fails worst-paths hold-table \
+  handoff abstract-check abstract-check-fails timing-model-check timing-model-check-fails
 endif
 
 signoff: $(final_target)

@@ -35,6 +35,24 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
+# FLOW_CLOCK_PORT_BUFFERS (the derivative): each clock port named gets a
+# buffer at its pin that drives what the tree builder hung on the port. The
+# derivative's tree put its root buffers about 100 um from the core_clk pin,
+# and a timing model holds a port's wire as one lumped capacitance, which
+# read its port paths up to 8 ps apart from flat timing.
+if {[info exists ::env(FLOW_CLOCK_PORT_BUFFERS)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  foreach clock $::env(FLOW_CLOCK_PORT_BUFFERS) {
+    set box [[$block findBTerm $clock] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    insert_buffer -net [get_nets $clock] -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name clkbuf_port_$clock -net_name ${clock}_port
+    puts [format "%s: a buffer at its pin, at %.3f %.3f um" $clock $x $y]
+  }
+}
+
 # nets of a tree below its root with their depth in buffers, through the
 # clock buffers
 proc tree_nets {root} {

@@ -106,7 +106,7 @@ floorplan-check-fails: $(flow_build)/floorplan.odb $(FLOORPLAN_CHECK_ODB)
 
 # scan chains, clock trees and their repair
 $(eval $(call flow_key,stitch,$(flow_build)/detail_place.odb flow/stitch.tcl $(flow_timing)))
-$(eval $(call flow_key,cts,$(flow_build)/stitch.odb flow/cts.tcl $(flow_timing)))
+$(eval $(call flow_key,cts,$(flow_build)/stitch.odb flow/cts.tcl $(flow_timing),$(FLOW_CLOCK_PORT_BUFFERS)))
 $(eval $(call flow_key,cts_repair,$(flow_build)/cts.odb flow/cts_repair.tcl flow/timing_report.tcl flow/clock_report.tcl $(flow_timing)))
 $(eval $(call flow_key,shift_repair,$(flow_build)/cts_repair.odb flow/shift_repair.tcl flow/timing_report.tcl flow/clock_report.tcl flow/libraries.tcl constraints/shift.sdc))
 
