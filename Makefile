@@ -41,10 +41,13 @@ export FLOORPLAN_ENGINE_GAP := 6.6
 export FLOORPLAN_BUFFER_ORDER := stream
 export FLOORPLAN_FFT_FACING := west
 # Hold is repaired at FF in sessions of that corner alone, as sign-off times
-# it, with a margin over the +6 ps goal; the routed slew repair keeps 10% of
-# the limit for the ECO's own route (flow/eco.tcl).
+# it, with a margin over the +6 ps goal: on r25's database the stages after
+# the hold sessions (the shift ECO's route, the clock-slew buffers, fill and
+# the final extraction) took up to 3.9 ps from endpoints repaired to +10 ps.
+# The routed slew repair keeps 10% of the limit for the ECO's own route
+# (flow/eco.tcl).
 export FLOW_HOLD_CORNER := ff
-export FLOW_HOLD_MARGIN := 10
+export FLOW_HOLD_MARGIN := 15
 export FLOW_SLEW_MARGIN := 10
 # the clock ports drive a buffer at their pins (flow/cts.tcl)
 export FLOW_CLOCK_PORT_BUFFERS := core_clk ring_clk
