@@ -182,13 +182,15 @@ $(flow_build)/clock_slew.odb: $(flow_build)/clock_slew.key
 
 # the last misses mended by cells of another Vt, one mode a session, once
 # the clock pins are seen inside the slew bound
-$(eval $(call flow_key,vt_swap,$(flow_build)/clock_slew.odb flow/vt_swap.tcl flow/clock_slew.tcl $(flow_eco)))
+$(eval $(call flow_key,vt_swap,$(flow_build)/clock_slew.odb flow/vt_swap.tcl flow/clock_slew.tcl $(flow_eco),$(flow_eco_settings)))
 
 $(flow_build)/vt_swap.odb: $(flow_build)/vt_swap.key
 	SPEF_STAGE=clock_slew $(flow_openroad) -log $(flow_build)/clock_slew_spef.log flow/spef.tcl
 	SLEW_STEP=check $(flow_openroad) -log $(flow_build)/clock_slew_check.log flow/clock_slew.tcl
 	SWAP_MODE=func $(flow_openroad) -log $(flow_build)/vt_swap_func.log flow/vt_swap.tcl
 	SWAP_MODE=shift $(flow_openroad) -log $(flow_build)/vt_swap_shift.log flow/vt_swap.tcl
+	$(if $(FLOW_HOLD_CORNER),for mode in hold_func hold_shift; do \
+	  SWAP_MODE=$$mode $(flow_openroad) -log $(flow_build)/vt_swap_$$mode.log flow/vt_swap.tcl || exit 1; done)
 
 .PHONY: global-route detail-route eco clock-slew vt-swap
 global-route: $(flow_build)/global_route.odb

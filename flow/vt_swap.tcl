@@ -1,18 +1,42 @@
 set mode $::env(SWAP_MODE)
-lassign [dict get {func {clock_slew vt_swap_func} shift {vt_swap_func vt_swap}} $mode] input output
+# With FLOW_HOLD_CORNER (the derivative), two sessions of that corner alone
+# follow the func and shift sessions, hold_func and hold_shift, as the ECO's
+# hold sessions read hold (flow/eco.tcl).
+set hold_corner [expr {[info exists ::env(FLOW_HOLD_CORNER)] ? $::env(FLOW_HOLD_CORNER) : ""}]
+if {$hold_corner eq ""} {
+  set stages {func {clock_slew vt_swap_func} shift {vt_swap_func vt_swap}}
+} else {
+  set stages {func {clock_slew vt_swap_func} shift {vt_swap_func vt_swap_shift} hold_func {vt_swap_shift vt_swap_hold}
+    hold_shift {vt_swap_hold vt_swap}}
+}
+lassign [dict get $stages $mode] input output
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 read_db $flow_dir/$input.odb
-source flow/libraries.tcl
+set one_corner [string match hold_* $mode]
+if {$one_corner} {
+  source flow/corner_libraries.tcl
+  read_corner_libraries $hold_corner $flow_dir/libraries
+} else {
+  source flow/libraries.tcl
+}
 set db [ord::get_db]
 
 # The last misses on the routed design are mended by cells of another Vt,
 # which have the same layout and need no new wire. The parasitics of the
 # last route serve unchanged.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-read_spef -corner slow $flow_dir/clock_slew.spef
-read_spef -corner fast $flow_dir/clock_slew.spef
+if {$one_corner} {
+  foreach sdc [dict get {hold_func {func func_scan func_reset_outputs} hold_shift {shift}} $mode] {
+    read_sdc constraints/$sdc.sdc
+  }
+  set_propagated_clock [all_clocks]
+  read_spef $flow_dir/clock_slew.spef
+} else {
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $flow_dir/clock_slew.spef
+  read_spef -corner fast $flow_dir/clock_slew.spef
+}
 
 proc swap {inst vt reason} {
   set master [[$inst getMaster] getName]
@@ -23,6 +47,40 @@ proc swap {inst vt reason} {
   replace_cell [$inst getName] $other
   puts "vt_swap $::mode: [$inst getName] $master to $other ($reason)"
   return 1
+}
+
+# A one-corner session mends hold on the paths that the ECO's hold sessions
+# could not buffer (the nets between a synchronizer's stages), read as
+# sign-off reads them, with 2 ps over the +6 ps goal: the launching flop
+# moves to the regular Vt, and where it is regular already the capturing
+# flop moves to the super-low Vt, whose hold time is shorter. In r29's trial
+# these took u_phy_rx.u_pointer_sync from +3.58 to +9.75 ps (launch) and from
+# +5.68 to +7.87 ps (capture) at FF.
+if {$one_corner} {
+  set margin 8
+  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set launch ""
+    foreach pin [[$end path] pins] {
+      set term [sta::sta_to_db_pin $pin]
+      if {$term ne "NULL" && [$term isOutputSignal] && [[[$term getInst] getMaster] isSequential]} {
+        set launch [$term getInst]
+        break
+      }
+    }
+    set capture [sta::sta_to_db_pin [$end pin]]
+    set capture [expr {$capture eq "NULL" ? "" : [$capture getInst]}]
+    puts [format "vt_swap $mode: %s hold %.2f ps" [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]]
+    if {$launch ne "" && [swap $launch R "hold at $hold_corner"]} {
+      continue
+    }
+    if {$capture ne "" && [[$capture getMaster] isSequential]} {
+      swap $capture SL "hold at $hold_corner, launch regular already"
+    }
+  }
+  report_worst_slack -min
+  report_worst_slack -max
+  write_db $flow_dir/$output.odb
+  exit
 }
 
 # The nets between a synchronizer's stages take no buffer, so hold repair
