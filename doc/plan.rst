@@ -1115,7 +1115,8 @@ x 0 to 45 outside the ring           PHY capture, word FIFO, window contexts, li
 x 45 to 181.3, y 117.4 to 201.4      north row of six buffer macros (streams 0 and 2)
 x 45 to 181.3, y 0 to 84             south row of six buffer macros (streams 1 and 3)
 x 45 to 181.3, y 84 to 117.4         write bus and read multiplexer trunk, 33.4 um
-x 187.9 to 255.4, y 58.5 to 143.0    FFT banks and the 34 um butterfly datapath
+x 187.9 to 255.4, y 58.5 to 143.0    FFT banks and the 34 um butterfly datapath; all
+                                     four banks' pins face west
 x 255.4 to 272.1, y 116.9 to 201.4   weight banks, pins east
 x 255.4 to 322.3, y 0 to 116.9       equalizer, packing and east output registers, with
                                      the 50 um column east of the weight banks
@@ -1135,6 +1136,18 @@ from the east edge, which in the wider core would open the gap to 30.8 um,
 and the buffer read and the stream select both cross it in one cycle. The
 core's 24 um of added width goes to the east region, where the 201 east pins
 spread over 201.4 um. The core clock pin stays above the engine.
+
+All four FFT banks face west (``FLOORPLAN_FFT_FACING`` = ``west``). The
+engine's permute registers take the read data of all four banks and also
+the load register's 128-bit word from the buffer rows to the west, and the
+placer puts them beside the load register, west of banks 0 and 1. With banks
+0 and 1 facing east, as in release 1.x, their read data left the macros away
+from their pins and the floorplan check found them facing away (run r25);
+their write data, address and enables come from the butterfly's channel and
+the engine to the east (64, 8 and 2 nets each). The tree builder hangs its
+root buffers about 100 um south of the clock pins, and a timing model holds
+a port's wire as one lumped capacitance, so each clock port drives one BUFx12
+at its pin (``FLOW_CLOCK_PORT_BUFFERS``).
 
 Buffer read and stream select
 -----------------------------
@@ -1188,8 +1201,21 @@ setting                     release 1.x                         derivative
 ``FLOORPLAN_CELL_AREA``     unset, 10,140.1 um2                 10,731.4 um2
 ``FLOORPLAN_ENGINE_GAP``    unset, engine from the east edge    6.6 um past the buffer rows
 ``FLOORPLAN_BUFFER_ORDER``  unset, read data groups             ``stream``
+``FLOORPLAN_FFT_FACING``    unset, banks 0 and 1 pins east      ``west``: all four banks'
+                                                                pins west
+``FLOW_CLOCK_PORT_BUFFERS`` unset, no buffer                    ``core_clk ring_clk``: a
+                                                                BUFx12 at each pin after
+                                                                the tree is built
+``FLOW_HOLD_CORNER``        unset, hold in the two-corner       ``ff``: func's hold in a
+                            ECO sessions                        session of its own and
+                                                                shift's, FF views alone
+``FLOW_HOLD_MARGIN``        unset (5 ps in the two-corner       15 ps
+                            sessions)
+``FLOW_SLEW_MARGIN``        unset, no margin                    10% of the limit in the
+                                                                routed repair
 ==========================  ==================================  ===========================
 
-After these changes release 1.x was rebuilt from an empty build, with the
-hold ECO of release 1.1 and its sign-off (run r24, *r24: release 1.x rebuilt
-at the head*).
+After the first group of settings release 1.x was rebuilt from an empty
+build, with the hold ECO of release 1.1 and its sign-off (run r24, *r24:
+release 1.x rebuilt at the head*); after the closure settings again (run
+r28, *r29: closure of the four-stream derivative*).

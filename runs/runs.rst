@@ -319,3 +319,36 @@ decided something is linked from the first column.
      -
      - 0
      - 0 router markers
+   * - `r27 <r29_feq4_closing.rst>`_
+     - d2bc3f7, scratch folders on r25's databases
+     - trials for the derivative's closure: one-corner hold tables, the new ECO from r25's detailed route (hold +6.113 ps at FF, setup +19.35 ps), banks 0 and 1 facing west to detailed placement, the clock port buffer at the tree stage, the Vt swap check failing on r25's database
+     - 4
+     - 86,617 routed (r25)
+     -
+     - +19.35
+     -
+     - +6.11
+     - 0
+     -
+   * - `r28 <r29_feq4_closing.rst>`_
+     - b47ec44, clean clone, empty build; Vt swap again at 85861ee
+     - release 1.x rebuilt: make gds, the hold ECO and make signoff release=1.1; every 1.0 database equal to r24's; SIGNOFF PASS (30 passed), record 18 of 18 equal to r22's; 27 of 27 steps
+     - 3
+     - 83,023 routed
+     - 29,094 (routed, with macros and taps)
+     - +9.95
+     - 0
+     - +7.02
+     - 0
+     - 0 router markers
+   * - `r29 <r29_feq4_closing.rst>`_
+     - b47ec44 (flow from empty), 85861ee (Vt swap stage and sign-off with --record)
+     - derivative's closing run: SIGNOFF FAIL only on the three pending rows of r25 that nothing failed under (removed after); slew, hold and outline goals pass; 15 of 16 steps
+     - 4
+     - 79,754 synthesized, 89,199 routed
+     - 33,953 (routed, with macros and taps)
+     - +11.70
+     - 0
+     - +7.87
+     - 0
+     - 0 router markers

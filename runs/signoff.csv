@@ -31,3 +31,19 @@ pasodoble_feq-1.1,setup_slack_ns,0.009949
 pasodoble_feq-1.1,synth_cells,76411
 pasodoble_feq-1.1,timed_endpoints,28808
 pasodoble_feq-1.1,wire_length_um,644177
+pasodoble_feq4,bench_contended_latency_cycles,14853
+pasodoble_feq4,bench_latency_cycles,3727
+pasodoble_feq4,bench_symbol_cycles,3715
+pasodoble_feq4,cell_area_um2,10938.6
+pasodoble_feq4,core_area_um2,64912
+pasodoble_feq4,die_area_um2,67210
+pasodoble_feq4,excepted_endpoints,723
+pasodoble_feq4,exceptions,18
+pasodoble_feq4,hold_slack_ns,0.007874
+pasodoble_feq4,max_delays_ns,5.24
+pasodoble_feq4,period_ns,1.24
+pasodoble_feq4,power_mw,88.295
+pasodoble_feq4,setup_slack_ns,0.011701
+pasodoble_feq4,synth_cells,79754
+pasodoble_feq4,timed_endpoints,31152
+pasodoble_feq4,wire_length_um,657373

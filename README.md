@@ -64,37 +64,45 @@ databases, as r24 showed), and
 `signoff/pasodoble_feq.toml`; r17 recorded it and r18 released it
 (`runs/r17_closing.rst`).
 
-## Four-stream derivative: first full pass
+## Four-stream derivative: closing run r29
 
 `pasodoble_feq4` serves all four streams of the transceiver, where release
 1.x discards stream 3. It is the RTL of release 1.x elaborated at `STREAMS`
 = 4 (define `FEQ_STREAMS` in `designs/pasodoble_feq4.json`, top parameter
 in synthesis), with the top module, instance paths, ports, pin order and
-constraints of release 1.x, built by `make signoff release=2.0` into
-`build/feq4` and judged by `signoff/pasodoble_feq4.toml`. It is not signed
-off. The plan's section *Four-stream derivative* gives its floorplan and
-budgets, and `runs/r25_feq4_first_pass.rst` the run.
+constraints of release 1.x, built by `make gds release=2.0` into
+`build/feq4`, signed off by `make signoff release=2.0` with
+`signoff/pasodoble_feq4.toml`, and handed over by `make handoff
+release=2.0` under the name `pasodoble_feq4` (`doc/integration_feq4.rst`).
+It is not released: release 1.1 stays the released design. The plan's
+section *Four-stream derivative* gives its floorplan and budgets,
+`runs/r29_feq4_closing.rst` the closing run and `runs/r25_feq4_first_pass.rst`
+the first pass.
 
 ![four-stream derivative, routed](doc/layout_feq4.png)
 
-| item | r25 (flow at bbfc580, sign-off at d6f7ae1) |
+| item | r29 (flow from empty at b47ec44, Vt swap stage and sign-off at 85861ee) |
 |---|---|
-| synthesized cells | 79,754 standard cells (planned size of the derivative; 76,411 at three streams), 86,617 routed |
-| outline | core 322.272 x 201.420 um, die 326.592 x 205.792 um (67,209 um2), 52.02% used |
-| buffer read, worst of 12 macros | +493.6 ps placed, +338.0 ps routed (stream 1, macro 0) |
-| stream select (`u_fft.engine_desc` to `u_fft.load_word`) | +27.8 ps placed, +92.9 ps routed |
-| setup at SS, sign-off | +16.76 ps (equalizer multiplier), bank loop +18.4 ps |
-| hold, sign-off | +2.78 ps at FF (`wt_data[42]`), below the derivative's goal of +6 ps |
-| routing | no global-route overflow, 0 router markers, 645,959 um |
-| bench | symbol 3,715 cycles, latency 3,727, contended 14,853, all 12 runs at four streams |
-| PHY drop | 1.110% (VDD) and 1.215% (VSS), at most 1.5% |
-| power | 88.2 mW at TT on the workload |
-| verdict | `SIGNOFF FAIL`, 27 checks passed; failed: electrical (7 slew pins at 0.329 ns against 0.32 at SS), goals (hold), record (no row yet) |
+| synthesized cells | 79,754 standard cells (the derivative's planned size), 89,199 routed |
+| outline | core 322.272 x 201.420 um, die 67,210 um2 (goal at most 67,215), 52.31% used |
+| setup at SS, sign-off | +11.70 ps, the bank loop into `u_fft.u_bfly.u_cmul_3` (goal +9) |
+| hold, sign-off | +7.87 ps at FF (`u_phy_rx.u_pointer_sync.q[0]`), weight inputs +11.54 ps (goal +6) |
+| slew | no pin over the limit (r25: 7 pins at 0.329 ns) |
+| FFT banks | all four face west; floorplan check 14 of 14, 18 of 18 SRAMs face their read data |
+| routing | no global-route overflow, 0 router markers, 657,370 um |
+| timing models | within 2.00 ps (SS) and 1.39 ps (FF) of flat timing |
+| PHY drop | 1.111% (VDD) and 1.215% (VSS), at most 1.5% |
+| power | 88.3 mW at TT on the workload |
+| verdict of the record run | `SIGNOFF FAIL`, 26 passed: electrical, goals and record failed only because r25's pending rows had nothing left under them; the rows are removed. A sign-off run with the rows removed was not finished in r29, so the derivative is not signed off yet. |
 
-Open for closure: the slew of one buffer in the stream select's tree, hold
-to +6 ps, FFT banks 0 and 1 facing away from their read data (the project's
-floorplan check), the record run, and the hand-off views under the name
-`pasodoble_feq4`. Every miss stands in `signoff/pending`.
+Open for the derivative: a sign-off run ending in `SIGNOFF PASS` with the
+rows removed, and the release run (`SIGNOFF_FLAGS=--release`) of release 2.0.
+The items listed since release 1.x stand for it too: one `rtl` compare
+point on random cycles, the mutants 24 and 104 that change only power, and
+the DRC windows that sign-off samples. Release 2.0's steps are the
+layout-level steps and the hand-off; the RTL-level steps (`four-state`,
+`random-start`, `power-rules`, `reset-path-proof`) run at three streams and
+were not run at four.
 
 ## Targets and results
 
