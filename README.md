@@ -89,7 +89,7 @@ the first pass.
 | hold, sign-off | +7.87 ps at FF (`u_phy_rx.u_pointer_sync.q[0]`), weight inputs +11.54 ps (goal +6) |
 | slew | no pin over the limit (r25: 7 pins at 0.329 ns) |
 | FFT banks | all four face west; floorplan check 14 of 14, 18 of 18 SRAMs face their read data |
-| routing | no global-route overflow, 0 router markers, 657,370 um |
+| routing | no global-route overflow, 0 router markers, 657,373 um |
 | timing models | within 2.00 ps (SS) and 1.39 ps (FF) of flat timing |
 | PHY drop | 1.111% (VDD) and 1.215% (VSS), at most 1.5% |
 | power | 88.3 mW at TT on the workload |
