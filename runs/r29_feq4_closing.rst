@@ -19,10 +19,12 @@ passed; failed: electrical, goals, record``, and each of the three failed
 only because its pending row from r25 had nothing left under it
 ("nothing fails under the pending row ...: remove the row"). Slew, the
 hold goal and the record all pass: the record wrote the derivative's 16
-figures to ``runs/signoff.csv``. The rows were then removed. A sign-off run
-with the rows removed (``make signoff-run release=2.0`` on the same build) was
-started and had not ended when this record was written; it is not counted
-here.
+figures to ``runs/signoff.csv``. The rows were then removed, and
+``make signoff-run release=2.0`` on the same build and clone, with the
+record's row in place, ended ``SIGNOFF PASS pasodoble_feq4: 29 passed; not
+applicable: lock, frozen, antenna, levels, faults`` (lock is N/A in a clone
+outside the project's home). This is the derivative's sign-off; its release
+run (``--release``) has not been run.
 
 .. code-block:: text
 

@@ -343,7 +343,7 @@ decided something is linked from the first column.
      - 0 router markers
    * - `r29 <r29_feq4_closing.rst>`_
      - b47ec44 (flow from empty), 85861ee (Vt swap stage and sign-off with --record)
-     - derivative's closing run: SIGNOFF FAIL only on the three pending rows of r25 that nothing failed under (removed after); slew, hold and outline goals pass; 15 of 16 steps
+     - derivative's closing run: SIGNOFF FAIL only on the three pending rows of r25 that nothing failed under; with them removed, SIGNOFF PASS (29 passed) on the same build; slew, hold and outline goals pass; 15 of 16 steps
      - 4
      - 79,754 synthesized, 89,199 routed
      - 33,953 (routed, with macros and taps)

@@ -93,10 +93,10 @@ the first pass.
 | timing models | within 2.00 ps (SS) and 1.39 ps (FF) of flat timing |
 | PHY drop | 1.111% (VDD) and 1.215% (VSS), at most 1.5% |
 | power | 88.3 mW at TT on the workload |
-| verdict of the record run | `SIGNOFF FAIL`, 26 passed: electrical, goals and record failed only because r25's pending rows had nothing left under them; the rows are removed. A sign-off run with the rows removed was not finished in r29, so the derivative is not signed off yet. |
+| verdict | record run: `SIGNOFF FAIL`, 26 passed, electrical, goals and record failing only because r25's pending rows had nothing left under them; with the rows removed, the sign-off run on the same build: `SIGNOFF PASS pasodoble_feq4: 29 passed` |
 
-Open for the derivative: a sign-off run ending in `SIGNOFF PASS` with the
-rows removed, and the release run (`SIGNOFF_FLAGS=--release`) of release 2.0.
+Open for the derivative: the release run (`SIGNOFF_FLAGS=--release`) of
+release 2.0, and the integration notes' figures, which are still r25's.
 The items listed since release 1.x stand for it too: one `rtl` compare
 point on random cycles, the mutants 24 and 104 that change only power, and
 the DRC windows that sign-off samples. Release 2.0's steps are the
