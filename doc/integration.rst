@@ -241,23 +241,34 @@ Resets
 ======
 
 Each clock domain has its own reset. Both reset pins assert asynchronously
-and release on their own clock through a reset synchronizer, and the chip
-may drive them from any domain as long as they do not glitch. The rules for
-power-on are given in *Pasodoble-FEQ interface*, section *Power-on and
-reset*, and come to the following for the chip.
+and release on their own clock through a reset synchronizer, and neither may
+glitch. The chip may drive ``ring_rst_n`` from any domain. ``core_rst_n``
+makes ``wt_ready``, ``rs_valid`` and ``eq_valid`` fall as soon as it is
+asserted, between clock edges, so the chip must hold the estimator and the
+demapper in reset from at least one ``core_clk`` cycle before ``core_rst_n``
+falls until it has risen. Otherwise the fall can land in their setup and hold
+window while they run, where their handshake flops can go metastable or count
+a word that was not taken. The rise of ``core_rst_n`` reaches those outputs
+only at a clock edge. The rules for power-on are given in *Pasodoble-FEQ
+interface*, section *Power-on and reset*, and come to the following for the
+chip.
 
 =================  ===================================================================
 reset              what the chip must do
 =================  ===================================================================
 ``core_rst_n``     Low from power-on until ``core_clk`` has given at least eight rising
                    edges and ``ring_clk`` at least two with ``ring_rst_n`` low. It may
-                   then rise at any time. Core reset ends at the second or third rising
-                   edge of ``core_clk`` after the rise. The PHY ``enable`` pin is gated
-                   by the pin itself and is low from power-on.
+                   then rise at any time. Core reset ends at the second rising edge of
+                   ``core_clk`` after the rise, or the third if the rise falls inside
+                   the recovery window of the first. The reset synchronizer's output
+                   falls at that edge, and the core acts normally from the next one.
+                   The PHY ``enable`` pin is gated by the pin itself and is low from
+                   power-on.
 ``ring_rst_n``     Low from power-on for at least two rising edges of ``ring_clk``. It
-                   may rise before or after ``core_rst_n``, and ring reset ends at the
-                   second or third rising edge of ``ring_clk`` after the rise. A ring
-                   reset alone leaves the registers as they are.
+                   may rise before or after ``core_rst_n``. Ring reset ends likewise at
+                   the second or third rising edge of ``ring_clk`` after the rise, and
+                   the ring node acts normally from the next one. A ring reset alone
+                   leaves the registers as they are.
 PHY domain         Nothing. The domain has no pin and is in reset while ``core_rst_n``
                    is low, while ``CTRL`` bit 0 is 0 and while the link is down.
 =================  ===================================================================
@@ -270,8 +281,10 @@ A start-up takes these steps:
 #. over the ring, write the carrier and stream registers, set ``STREAM_EN``,
    write ``PHY_CFG`` and then set ``CTRL`` bit 0.
 
-The link comes up once the PHY locks, and each stream starts at its next
-frame mark. Weight sets may be sent at any time after the core reset ends.
+The link comes up (``STATUS`` bit 0) at most 3 word clocks and 8 core
+cycles after the PHY locks, or after a link-down event if that was later,
+and each stream starts at its next frame mark. Weight sets may be sent at
+any time after the core reset ends.
 The first access after each reset is specified in *Pasodoble-FEQ interface*,
 section *First cycle after each reset*, and gives the chip these cases:
 
@@ -285,10 +298,17 @@ access                  first cycle after the reset
                         until the link is up and a window completes.
 ring request            A request that reaches the core while it is in reset is
                         answered with the error bit set and performs nothing.
-                        One that completes within a few ``ring_clk`` cycles of
-                        the release is either answered the same way or
-                        performed on the reset values. The ring master must
-                        repeat a request answered with the error bit.
+                        Near an edge of ``core_rst_n`` the outcome depends on
+                        the rising edge of ``ring_clk`` after it that takes
+                        the request's last byte. After the fall, a request
+                        at the first edge is performed once the reset has
+                        ended and answered without error, and one at the
+                        third edge or later gets the error bit. After the
+                        rise, one at the first edge gets the error bit, and
+                        one at the third edge or later is performed
+                        normally. At the second edge either outcome occurs.
+                        The ring master must repeat a request answered with
+                        the error bit.
 ring frame              A frame whose first byte comes in the first cycle after
                         ring reset is received and answered.
 ======================  ======================================================
@@ -340,16 +360,17 @@ SS, and the worst scan port hold is +10.0 ps at FF on ``scan_in[2]``.
 Register ring
 =============
 
-The block is one node of the 8-bit register ring on ``ring_clk``. Its node
-id is 1, fixed in the hardened block, and no other node on the ring may use
-it. A frame is six bytes with ``ring_in_frame`` high on each. Frames for other
+The block is one node of the 8-bit register ring on ``ring_clk``. Its node id
+is 1, fixed in the hardened block, and no other node on the ring may use it. A
+frame is six bytes with ``ring_in_frame`` high on each. Frames for other
 nodes, and responses, pass from ``ring_in_*`` to ``ring_out_*`` with one cycle
 of delay. A request for this node is answered with a response frame that
-begins at most 12 ``ring_clk`` cycles after the last byte of the request,
-while neither domain is in reset, and ``ring_out_frame`` stays low until
-then. ``ring_out_data`` is not defined while ``ring_out_frame`` is low. The
-ring master keeps one frame outstanding. Frames and registers are specified
-in *Pasodoble-FEQ interface*, sections *Register ring* and *Registers*.
+begins at most 12 ``ring_clk`` cycles after the later of the last byte of the
+request and the rise of ``core_rst_n``, while the ring domain is not in reset,
+and ``ring_out_frame`` stays low until then. ``ring_out_data`` is not defined
+while ``ring_out_frame`` is low. The ring master keeps one frame outstanding.
+Frames and registers are specified in *Pasodoble-FEQ interface*, sections
+*Register ring* and *Registers*.
 
 
 Hand-off views
@@ -422,13 +443,17 @@ the views of that database. ``make pin-table`` regenerates
 Open items
 ==========
 
-These items of the block stay open, and the first two concern the chip:
+These items of the block stay open, and the first three concern the chip:
 
 * Sign-off's DRC ran the deck on 124 of the die's 620 windows. The 99,732
   markers of 20 rules that stock blocks break too were not judged. The
   chip's own DRC must cover the whole block.
 * Capture (``scan_mode`` high, ``scan_en`` low) is not a timed mode. Only
   ``func`` and ``shift`` were signed off.
+* The hand-off set carries the PHY's simulation model ``rflink_phy.sv``
+  without the package ``rflink_phy_pkg`` that it imports (*Pasodoble-FEQ
+  interface*, section *PHY macro*), so the model does not compile from the
+  set alone. The package is the repository's ``tb/rflink_phy_pkg.sv``.
 * Sign-off's equivalence of RTL and netlist is not a full proof at one of
   20,834 compare points (``u_wt.set_stream[2]``), which rests on 20,000
   random cycles.

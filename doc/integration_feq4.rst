@@ -241,22 +241,33 @@ Resets
 
 Each clock domain has its own reset, as in release 1.x. Both reset pins
 assert asynchronously and release on their own clock through a reset
-synchronizer, and the chip may drive them from any domain as long as they do
-not glitch. The rules for power-on are given in *Pasodoble-FEQ interface*,
-section *Power-on and reset*, and come to the following for the chip.
+synchronizer, and neither may glitch. The chip may drive ``ring_rst_n`` from
+any domain. ``core_rst_n`` makes ``wt_ready``, ``rs_valid`` and ``eq_valid``
+fall as soon as it is asserted, between clock edges, so the chip must hold
+the estimator and the demapper in reset from at least one ``core_clk`` cycle
+before ``core_rst_n`` falls until it has risen. Otherwise the fall can land in
+their setup and hold window while they run, where their handshake flops can
+go metastable or count a word that was not taken. The rise of ``core_rst_n``
+reaches those outputs only at a clock edge. The rules for power-on are given
+in *Pasodoble-FEQ interface*, section *Power-on and reset*, and come to the
+following for the chip.
 
 =================  ===================================================================
 reset              what the chip must do
 =================  ===================================================================
 ``core_rst_n``     Low from power-on until ``core_clk`` has given at least eight rising
                    edges and ``ring_clk`` at least two with ``ring_rst_n`` low. It may
-                   then rise at any time. Core reset ends at the second or third rising
-                   edge of ``core_clk`` after the rise. The PHY ``enable`` pin is gated
-                   by the pin itself and is low from power-on.
+                   then rise at any time. Core reset ends at the second rising edge of
+                   ``core_clk`` after the rise, or the third if the rise falls inside
+                   the recovery window of the first. The reset synchronizer's output
+                   falls at that edge, and the core acts normally from the next one.
+                   The PHY ``enable`` pin is gated by the pin itself and is low from
+                   power-on.
 ``ring_rst_n``     Low from power-on for at least two rising edges of ``ring_clk``. It
-                   may rise before or after ``core_rst_n``, and ring reset ends at the
-                   second or third rising edge of ``ring_clk`` after the rise. A ring
-                   reset alone leaves the registers as they are.
+                   may rise before or after ``core_rst_n``. Ring reset ends likewise at
+                   the second or third rising edge of ``ring_clk`` after the rise, and
+                   the ring node acts normally from the next one. A ring reset alone
+                   leaves the registers as they are.
 PHY domain         Nothing. The domain has no pin and is in reset while ``core_rst_n``
                    is low, while ``CTRL`` bit 0 is 0 and while the link is down.
 =================  ===================================================================
@@ -269,8 +280,10 @@ A start-up takes these steps:
 #. over the ring, write the carrier and stream registers of all four
    streams, set ``STREAM_EN``, write ``PHY_CFG`` and then set ``CTRL`` bit 0.
 
-The link comes up once the PHY locks, and each stream starts at its next
-frame mark. Weight sets may be sent at any time after the core reset ends.
+The link comes up (``STATUS`` bit 0) at most 3 word clocks and 8 core
+cycles after the PHY locks, or after a link-down event if that was later,
+and each stream starts at its next frame mark. Weight sets may be sent at
+any time after the core reset ends.
 The first access after each reset is specified in *Pasodoble-FEQ interface*,
 section *First cycle after each reset*, and gives the chip these cases:
 
@@ -284,10 +297,17 @@ access                  first cycle after the reset
                         until the link is up and a window completes.
 ring request            A request that reaches the core while it is in reset is
                         answered with the error bit set and performs nothing.
-                        One that completes within a few ``ring_clk`` cycles of
-                        the release is either answered the same way or
-                        performed on the reset values. The ring master must
-                        repeat a request answered with the error bit.
+                        Near an edge of ``core_rst_n`` the outcome depends on
+                        the rising edge of ``ring_clk`` after it that takes
+                        the request's last byte. After the fall, a request
+                        at the first edge is performed once the reset has
+                        ended and answered without error, and one at the
+                        third edge or later gets the error bit. After the
+                        rise, one at the first edge gets the error bit, and
+                        one at the third edge or later is performed
+                        normally. At the second edge either outcome occurs.
+                        The ring master must repeat a request answered with
+                        the error bit.
 ring frame              A frame whose first byte comes in the first cycle after
                         ring reset is received and answered.
 PHY word                The first word that the PHY presents with ``valid``
@@ -344,17 +364,17 @@ weight inputs (+4.8 ps at the scan inputs of the flops).
 Register ring
 =============
 
-The block is one node of the 8-bit register ring on ``ring_clk``, with node
-id 1, fixed in the hardened block. No other node on the ring may use it. A
-frame is six bytes with ``ring_in_frame`` high on each. Frames for other
-nodes, and responses, pass from ``ring_in_*`` to ``ring_out_*`` with one
-cycle of delay. A request for this node is answered with a response frame
-that begins at most 12 ``ring_clk`` cycles after the last byte of the
-request, while neither domain is in reset, and ``ring_out_frame`` stays low
-until then. ``ring_out_data`` is not defined while ``ring_out_frame`` is low.
-The ring master keeps one frame outstanding. Frames and registers are
-specified in *Pasodoble-FEQ interface*, sections *Register ring* and
-*Registers*.
+The block is one node of the 8-bit register ring on ``ring_clk``, with node id
+1, fixed in the hardened block. No other node on the ring may use it. A frame
+is six bytes with ``ring_in_frame`` high on each. Frames for other nodes, and
+responses, pass from ``ring_in_*`` to ``ring_out_*`` with one cycle of delay.
+A request for this node is answered with a response frame that begins at most
+12 ``ring_clk`` cycles after the later of the last byte of the request and the
+rise of ``core_rst_n``, while the ring domain is not in reset, and
+``ring_out_frame`` stays low until then. ``ring_out_data`` is not defined
+while ``ring_out_frame`` is low. The ring master keeps one frame outstanding.
+Frames and registers are specified in *Pasodoble-FEQ interface*, sections
+*Register ring* and *Registers*.
 
 The register map is that of release 1.x at ``STREAMS`` = 4. Software that
 takes the stream count from the low bits of ``ID`` serves both variants.
@@ -379,8 +399,10 @@ following the ``MBSFN`` and ``TIMING`` registers of the carrier that
 ``STREAM_CARRIER`` bit 3 selects, and writes its windows into its own three
 buffer macros. While the bit is clear, words tagged 3 are discarded as in
 release 1.x, so that software written for release 1.x runs unchanged and
-leaves stream 3 unused. As for every stream, the enable, the carrier and that
-carrier's registers may change only while the stream is disabled.
+leaves stream 3 unused. As for every stream, the carrier and that carrier's
+registers may change only while the stream is disabled. The enable may be
+set or cleared at any time, and clearing it in mid-traffic has the outcome
+that the plan gives in section *Scheduler*.
 
 Weight sets for stream 3 are stored, where release 1.x takes a header for
 stream 3 and discards its words. They use rows 150 to 199 of the bank of
@@ -502,7 +524,7 @@ its checks are not among those steps yet.
 Open items
 ==========
 
-These items of the derivative stay open, and the first five concern the chip:
+These items of the derivative stay open, and the first six concern the chip:
 
 * The derivative is not signed off. r25 ended ``SIGNOFF FAIL`` on seven slew
   pins of the stream select's fan-out tree (0.329 ns against 0.32 ns at SS),
@@ -516,6 +538,10 @@ These items of the derivative stay open, and the first five concern the chip:
   DRC must cover the whole block.
 * Capture (``scan_mode`` high, ``scan_en`` low) is not a timed mode. Only
   ``func`` and ``shift`` were timed.
+* The hand-off set carries the PHY's simulation model ``rflink_phy.sv``
+  without the package ``rflink_phy_pkg`` that it imports (*Pasodoble-FEQ
+  interface*, section *PHY macro*), so the model does not compile from the
+  set alone. The package is the repository's ``tb/rflink_phy_pkg.sv``.
 * FFT banks 0 and 1 face away from their read data, which the project's
   floorplan check fails on r25's database.
 * Sign-off's equivalence of RTL and netlist rests one of 22,398 compare points

@@ -63,7 +63,7 @@ port                dir    width  clock       budget
 ``ring_out_data``   out    8      ring_clk    4.0 ns output delay
 ``ring_out_frame``  out    1      ring_clk    4.0 ns output delay
 ``scan_in``         in     8      scan_clk    4.0 ns input delay in ``shift``
-``scan_en``         in     1      scan_clk    4.0 ns input delay in ``shift``, 0 in ``func``
+``scan_en``         in     1                  held at 1 in ``shift`` and 0 in ``func``, not timed
 ``scan_mode``       in     1                  1 in ``shift``, 0 in ``func``
 ``scan_out``        out    8      scan_clk    4.0 ns output delay in ``shift``
 ==================  =====  =====  ==========  =========================================
@@ -235,9 +235,39 @@ pin             dir    width  place            timing
 The Liberty view has one file for each corner, each with 0.300 ns. It gives
 ``data``, ``tag`` and ``valid`` a rising-edge arc from the output
 ``word_clk``. OpenSTA reads such an arc with warning 1212 and times the macro
-as a register on ``phy_clk``. ``lock`` and ``err`` have no arcs. The
-simulation model takes its words and clock from a package that the testbench
-fills.
+as a register on ``phy_clk``. ``lock`` and ``err`` have no arcs.
+
+The simulation model ``rflink_phy`` ignores the lanes. It takes its words and
+pin levels from the package ``rflink_phy_pkg``, which the testbench fills, and
+reports what it did there.
+
+==================  ===============  ===========================================================
+field               type, default    use
+==================  ===============  ===========================================================
+``word_data``       queue of 64 bit  ``data`` of the words to send, in order
+``word_tag``        queue of 4 bit   ``tag`` of the words to send, in order
+``half_period``     time, 4.069 ns   half the period of ``word_clk``
+``output_delay``    time, 0.300 ns   delay from a rise of ``word_clk`` to its word
+``lock_level``      bit, 1           level of ``lock`` while ``enable`` is high
+``err_level``       bit, 0           level of ``err``
+``send_gaps``       bit, 0           with ``gap_next``, sends no word at a rise of ``word_clk``
+``gap_next``        bit, 0           see ``send_gaps``
+``words_sent``      count            words sent
+``idle_clocks``     count            rises of ``word_clk`` without a word because a queue was empty
+``last_cfg``        16 bit           ``cfg`` at the latest rise of ``enable``
+``enable_rises``    count            rises of ``enable``
+==================  ===============  ===========================================================
+
+``word_clk`` runs only while ``enable`` is high. It rises ``half_period`` after
+``enable`` rises, and a high phase that has begun lasts its full
+``half_period`` even if ``enable`` falls. ``output_delay`` after each rise the
+model pops one word from both queues and drives it on ``data`` and ``tag`` with
+``valid`` high. ``valid`` is low instead when a queue is empty, when
+``send_gaps`` and ``gap_next`` are both set at that moment (no word is popped),
+and whenever ``enable`` is low. ``lock`` is ``enable`` AND ``lock_level``, and
+``err`` is ``err_level``. The model reports an error at each rise of
+``word_clk`` at which ``cfg`` differs from ``last_cfg``, which is how it
+reports a change of ``cfg`` while ``enable`` is high.
 
 ``enable`` is the ``CTRL`` enable bit ANDed with NOT ``scan_mode``, with the
 released core reset and with ``core_rst_n`` itself. The last term keeps the
@@ -252,15 +282,17 @@ Register ring
 The ring carries 8-bit bytes on ``ring_clk``. A frame is six consecutive
 bytes with ``ring_in_frame`` high on each. The node counts six bytes from the
 first byte with the frame signal high. Frames may therefore follow each other
-without a gap, and a frame whose signal falls before the sixth byte is
-dropped.
+without a gap. A request for the node whose frame signal falls before the
+sixth byte is dropped, without an access or a response. Any other frame that
+ends early passes on byte for byte, as a whole frame does.
 
 =======  ========  ==========================================================
 byte     bits      field
 =======  ========  ==========================================================
 0        7         write (1) or read (0)
 0        6         response
-0        5         error
+0        5         error, in a response. Ignored in a request, which is
+                   performed as if it were clear.
 0        4:0       node id
 1        7:0       register index
 2 to 5   7:0       data bits 7:0, 15:8, 23:16 and 31:24
@@ -272,13 +304,15 @@ cycle of delay. A request for the node (response bit 0) is absorbed and
 performed in the core domain through a four-phase request and acknowledge.
 The node then sends a response frame with the same id, write bit and index
 and the response bit set. A read returns the register value, and a write
-echoes its data. While the node absorbs a request, ``ring_out_frame`` stays
+echoes its data. A response with the error bit set carries the request's own
+data bytes. While the node absorbs a request, ``ring_out_frame`` stays
 low until the response is sent. ``ring_out_data`` is not defined while
 ``ring_out_frame`` is low.
 
 The ring master keeps one frame outstanding and sends the next one only after the
 response has returned. A response begins at most 12 ``ring_clk`` cycles after
-the last byte of its request while neither domain is in reset.
+the later of the last byte of its request and the rise of ``core_rst_n``, while
+the ring domain is not in reset.
 
 
 Registers
@@ -429,10 +463,12 @@ bit clear unless the core is in reset.
        0x14 + s and 0x1C (reads 0)
 
 S is ``STREAMS``. The ``vshift`` rule uses vshift mod 3, so the values 6 and 7
-act as 0 and 1. A stream's enable, carrier and its carrier's ``MBSFN`` and
-``TIMING`` registers may change only while the stream is disabled, and
-``PHY_CFG`` only while ``CTRL`` bit 0 is 0. A change at another time takes
-effect at once and its result is not specified.
+act as 0 and 1. A stream's carrier and its carrier's ``MBSFN`` and ``TIMING``
+registers may change only while the stream is disabled, and ``PHY_CFG`` only
+while ``CTRL`` bit 0 is 0. A change at another time takes effect at once and
+its result is not specified. A stream's enable may be set or cleared at any
+time. Clearing it in mid-traffic has the outcome that the plan gives in
+section *Scheduler*.
 
 Start-up after core reset takes these steps:
 
@@ -441,7 +477,13 @@ Start-up after core reset takes these steps:
 #. write ``PHY_CFG`` and then set ``CTRL`` bit 0.
 
 The link comes up once the PHY locks, and each context starts at the next
-frame mark of its stream. Weight sets may be sent at any time after reset.
+frame mark of its stream. With ``CTRL`` bit 0 set, ``STATUS`` bit 0 rises at
+most 3 word clocks and 8 core cycles after the later of the rise of ``lock``
+and the last link-down event, 34.3 ns at the specified periods: up to 3 core
+cycles to synchronize ``lock``, 1 to release the PHY-domain reset, up to 3
+word clocks for that domain's reset synchronizer, up to 3 core cycles to
+report its release and 1 to raise the link. Weight sets may be sent at any
+time after reset.
 
 
 Power-on and reset
@@ -615,7 +657,9 @@ resolve in favour of the read. The write waits a cycle and tries again, as
 often as needed. Accesses to different banks proceed together. Writes to a
 stream and bank chosen by a running readout also wait (plan, section *Weight
 store*). These waits show at the port only as ``wt_ready`` low, and the stored
-set is the same.
+set is the same. Outside the first cycle after core reset, these waits and a
+waiting header (below), ``wt_ready`` stays high and the port takes a word in
+every cycle in which ``wt_valid`` is high.
 
 Weight header and bank release
 ------------------------------
@@ -685,27 +729,45 @@ ring reset during a frame or handshake         the node drops the frame and send
                                                performed. The node waits for the acknowledge
                                                to fall before its next request.
 request while the core is in reset             response with the error bit set, nothing is
-                                               accessed
+                                               accessed, except at the edges of
+                                               ``core_rst_n`` as in the table below
 core reset while a request is outstanding      the access is performed exactly once, before
                                                or after the reset, and answered with the
-                                               error bit clear. A write answered without
-                                               error may therefore be cleared by the reset
-                                               that follows it.
+                                               error bit clear, within 12 ``ring_clk``
+                                               cycles of the rise of ``core_rst_n``. A write
+                                               answered without error may therefore be
+                                               cleared by the reset that follows it.
 =============================================  ===============================================
 
-The core reset status reaches the node through a synchronizer. A request
-that completes within a few ``ring_clk`` cycles of the release of core reset
-is answered either with the error bit set and no access, or normally with the
-access performed on the reset values.
+The node sees the core's reset state through a two-stage synchronizer on
+``ring_clk`` and checks it one cycle after a request's last byte. At the
+specified clock periods the outcome depends on the rising edge of
+``ring_clk`` that takes the last byte, counted from an edge of
+``core_rst_n``:
+
+==============  ===========================================  ===========================================
+last byte at    after ``core_rst_n`` falls                   after ``core_rst_n`` rises
+==============  ===========================================  ===========================================
+first edge      performed once the core reset has ended,     error bit set, nothing accessed
+                error bit clear
+second edge     either outcome of the neighbouring rows      either outcome of the neighbouring rows
+third edge or   error bit set, nothing accessed              performed normally, error bit clear
+later
+==============  ===========================================  ===========================================
 
 First cycle after each reset
 ----------------------------
 
 Core reset takes effect at the first rising edge of ``core_clk`` after
-``core_rst_n`` falls and ends at the second or third rising edge after it
-rises. A word transferred on ``wt_*`` in the cycle in which ``core_rst_n``
-falls is discarded with the rest of the core state. Ring reset ends likewise
-at the second or third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+``core_rst_n`` falls. It ends at the second rising edge after ``core_rst_n``
+rises, or at the third if the rise falls inside the recovery window of the
+first: at that edge the reset synchronizer's output falls, and the first
+cycle after the reset begins. The core logic acts on its inputs from the next
+rising edge, which ends that cycle. A word transferred on ``wt_*`` in the
+cycle in which ``core_rst_n`` falls is discarded with the rest of the core
+state. Ring reset ends likewise at the second or third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises, where its synchronizer's output
+falls, and the ring node acts on its inputs from the next rising edge.
 The PHY domain leaves reset two word clocks after its reset sources clear,
 while the link is in state RELEASE.
 

@@ -568,7 +568,10 @@ both of the following hold:
 * no outstanding symbol of stream s belongs to the subframe h that bank b
   holds for the stream. Outstanding symbols are the context's current
   subframe while the context is counting, the stream's ready symbol, and the
-  engine's symbol from grant until the readout ends.
+  engine's symbol from grant until the readout ends. The current subframe
+  moves to the next one at the start of that subframe's first window, 160 -
+  advance samples after the subframe boundary, and not at the boundary. Only
+  a frame mark sets it at once, to subframe 0.
 * no readout has chosen stream s and bank b.
 
 A bank that was never written since reset is free. A dropped symbol frees

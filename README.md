@@ -177,6 +177,10 @@ Open:
 - Sign-off's DRC ran the deck on 124 of the die's 620 windows; 99,732
   markers of 20 rules that stock blocks break too are not judged by it
   (99,731 in 1.0).
+- The hand-off set's PHY simulation model (`rflink_phy/rflink_phy.sv`)
+  imports the package `rflink_phy_pkg`, which the set does not carry
+  (`tb/rflink_phy_pkg.sv`), so it does not compile from the set alone; the
+  same holds for the derivative's set.
 
 ## Hand-off set
 
