@@ -1195,28 +1195,28 @@ Release 1.x stays buildable from the same scripts. Every change that the
 derivative needed in a script, constraint or RTL file shared with release
 1.x is a setting whose default gives release 1.x's commands exactly:
 
-==========================  ==================================  ===========================
-setting                     release 1.x                         derivative
-==========================  ==================================  ===========================
-``FEQ_STREAMS``             unset, 3                            4 (design description)
-``STREAMS`` (make)          3                                   4
-``FLOW_DIR``                ``build/flow``                      ``build/feq4/flow``
-``FLOORPLAN_CELL_AREA``     unset, 10,140.1 um2                 10,731.4 um2
-``FLOORPLAN_ENGINE_GAP``    unset, engine from the east edge    6.6 um past the buffer rows
-``FLOORPLAN_BUFFER_ORDER``  unset, read data groups             ``stream``
-``FLOORPLAN_FFT_FACING``    unset, banks 0 and 1 pins east      ``west``: all four banks'
-                                                                pins west
-``FLOW_CLOCK_PORT_BUFFERS`` unset, no buffer                    ``core_clk ring_clk``: a
-                                                                BUFx12 at each pin after
-                                                                the tree is built
-``FLOW_HOLD_CORNER``        unset, hold in the two-corner       ``ff``: func's hold in a
-                            ECO sessions                        session of its own and
-                                                                shift's, FF views alone
-``FLOW_HOLD_MARGIN``        unset (5 ps in the two-corner       15 ps
-                            sessions)
-``FLOW_SLEW_MARGIN``        unset, no margin                    10% of the limit in the
-                                                                routed repair
-==========================  ==================================  ===========================
+===========================  ==================================  ===========================
+setting                      release 1.x                         derivative
+===========================  ==================================  ===========================
+``FEQ_STREAMS``              unset, 3                            4 (design description)
+``STREAMS`` (make)           3                                   4
+``FLOW_DIR``                 ``build/flow``                      ``build/feq4/flow``
+``FLOORPLAN_CELL_AREA``      unset, 10,140.1 um2                 10,731.4 um2
+``FLOORPLAN_ENGINE_GAP``     unset, engine from the east edge    6.6 um past the buffer rows
+``FLOORPLAN_BUFFER_ORDER``   unset, read data groups             ``stream``
+``FLOORPLAN_FFT_FACING``     unset, banks 0 and 1 pins east      ``west``: all four banks'
+                                                                 pins west
+``FLOW_CLOCK_PORT_BUFFERS``  unset, no buffer                    ``core_clk ring_clk``: a
+                                                                 BUFx12 at each pin after
+                                                                 the tree is built
+``FLOW_HOLD_CORNER``         unset, hold in the two-corner       ``ff``: func's hold in a
+                             ECO sessions                        session of its own and
+                                                                 shift's, FF views alone
+``FLOW_HOLD_MARGIN``         unset (5 ps in the two-corner       15 ps
+                             sessions)
+``FLOW_SLEW_MARGIN``         unset, no margin                    10% of the limit in the
+                                                                 routed repair
+===========================  ==================================  ===========================
 
 After the first group of settings release 1.x was rebuilt from an empty
 build, with the hold ECO of release 1.1 and its sign-off (run r24, *r24:

@@ -32,24 +32,24 @@ Figures of the run
 From sign-off's ``report.json`` and ``runs/signoff.csv`` (written by this
 run), the finish stage and the own steps:
 
-==============================  ===============================================
-figure                          r15
-==============================  ===============================================
-setup slack, func SS            +9.95 ps (r11 +12.66)
-hold slack, worst of both modes +3.30 ps, shift at FF (r11 +4.86)
-synthesized cells               76,411 (sign-off's count 70,984 without buffers
-                                and ties)
-routed cells                    82,849; 13,960 SLVT (16.8%)
-die, core                       57,645 um2 and 55,532 um2; 52.39% of the core
-                                used
-wire                            644,010 um, 0 router violations, 0 opens
-static drop                     0.914% VDD, 0.999% VSS, worst at the PHY's pins
-port skew                       core_clk 26.5 ps at SS (at most 62)
-power at TT, workload           76.09 mW
-coverage                        99.5% of lines, 98.5% of branches
-scan                            8 chains of 785 to 786 flops, shift simulation
-                                passes, PHY enable low at all 1,720 cycles
-==============================  ===============================================
+===============================  ===============================================
+figure                           r15
+===============================  ===============================================
+setup slack, func SS             +9.95 ps (r11 +12.66)
+hold slack, worst of both modes  +3.30 ps, shift at FF (r11 +4.86)
+synthesized cells                76,411 (sign-off's count 70,984 without buffers
+                                 and ties)
+routed cells                     82,849; 13,960 SLVT (16.8%)
+die, core                        57,645 um2 and 55,532 um2; 52.39% of the core
+                                 used
+wire                             644,010 um, 0 router violations, 0 opens
+static drop                      0.914% VDD, 0.999% VSS, worst at the PHY's pins
+port skew                        core_clk 26.5 ps at SS (at most 62)
+power at TT, workload            76.09 mW
+coverage                         99.5% of lines, 98.5% of branches
+scan                             8 chains of 785 to 786 flops, shift simulation
+                                 passes, PHY enable low at all 1,720 cycles
+===============================  ===============================================
 
 Items of the closure
 --------------------
