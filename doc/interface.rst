@@ -609,11 +609,18 @@ starts high passes the power-up value of the enable register to the pin for
 that instant, and the PHY model counts it as a rise.
 
 The PHY-domain reset cannot be applied this way, because its input is internal
-and is usually low from time zero. The RTL sets its synchronizer at the first
-rising edge of the word clock, one edge later than silicon. Only the FIFO write
-pointer and one FIFO entry can change at that edge. The pointer is cleared at
-the next edge while the read side is still held, so no port shows the
-difference.
+and is usually low from time zero. Where that input is still low at the first
+rising edge of the word clock, the RTL sets its synchronizer at that edge, one
+edge later than silicon. Only the FIFO write pointer and one FIFO entry can
+change there, and the pointer is cleared at the next edge while the read side
+is still held, so no port shows the difference. In a two-state simulation in
+which the synchronizer powers up reporting reset with its first stage clear,
+the link can instead release the PHY-domain reset before the first rising edge
+of the word clock. The domain then leaves reset at that edge, and the word
+presented at it is delivered. The PHY word row of *First cycle after each
+reset* therefore holds in simulation only from the first enable after the
+domain's reset input has fallen once, such as any enable after ``CTRL`` bit 0
+has been cleared.
 
 ``make random-start`` runs this power-on from 1,000 random starts, in which all
 flops, latches and memories start at random values, the clocks start at random
